@@ -1,0 +1,504 @@
+=================================
+Hercynite-DNR block specification
+=================================
+
+Hercynite-DNR is the cross-spectral guided denoiser of a low-light dual-sensor
+camera SoC. It filters the colour image with the aligned near-infrared (NIR)
+image as the guide, using a guided filter on each level of a two-level
+Laplacian pyramid. The stripe-fetch DMA delivers stripes of at most 512 pixels
+per line, with 32 pixels of overlap between stripes, one pixel per cycle. The
+block returns YCbCr 4:2:2 to the tone mapper at the same rate.
+
+The block is built flat in ASAP7 at 1.188 GHz (841.7 ps), with about 50,000
+standard cells, 21 SRAM macros and one black-box thermal and voltage sensor.
+This document is the specification. The reference model in ``model/`` follows
+it bit for bit, and the RTL follows the model.
+
+Throughput
+==========
+
+One pixel per cycle is 1.188 Gpixel/s. 8K30 needs 1.06 Gpixel/s after stripe
+overlap, so stalls may take at most 10.7% of the cycles of a stripe. The block
+spends 16 cycles after each line with ``in_ready`` low (the row flush, see
+`Row tokens`_), which is 3.0% of a 512-pixel line and leaves 1.152 Gpixel/s.
+The line-latency budget below keeps the band delay from adding more stalls at
+full rate.
+
+Algorithm
+=========
+
+Stripe geometry
+---------------
+
+A stripe is ``W`` columns by ``H`` rows. ``W`` is even and from 32 to 512, and
+``H`` is from 16 to 65535. The DMA must keep to these ranges, and the block
+gives no defined output for a stripe outside them. Column 0 carries Cb, so
+chroma is Cb on even columns and Cr on odd columns.
+
+Level 1 has ``H1 = ceil(H/2)`` rows and ``W1 = W/2`` columns. Level-1 row
+``k`` is centred on level-0 row ``2k`` and level-1 column ``m`` on level-0
+column ``2m``. Level 1 keeps the 4:2:2 interleave: its chroma is Cb on even
+``m`` and Cr on odd ``m``.
+
+Every index that falls outside an array is mirrored about the edge sample
+without repeating it::
+
+    mir(i, n) = -i             if i < 0
+              = 2(n - 1) - i   if i > n - 1
+              = i              otherwise
+
+Mirroring keeps the parity of a column, so a chroma tap always lands on its
+own component. Level-1 indices are mirrored with ``H1`` and ``W1``, level-0
+indices with ``H`` and ``W``.
+
+Rounding
+--------
+
+All divisions round to nearest with ties upward::
+
+    rnd(n, d) = floor((n + floor(d/2)) / d)
+
+for any signed integer ``n`` and positive ``d``. Where ``d`` is odd no tie can
+occur. ``clamp`` limits a value to 0 to 1023.
+
+Pyramid
+-------
+
+- ``G0`` is the input: guide ``I0``, luma ``Y0`` and chroma ``C0``.
+- ``G1 = reduce(G0)``.
+- ``Q0 = GF0(I0, G0)`` and ``Q1 = GF1(I1, G1)``, the guided filters of the two
+  levels, each clamped to 0 to 1023.
+- ``R = reduce(Q0)`` and ``E = Q1 - R``, the level-1 correction, signed.
+- The output is ``clamp(Q0 + expand(E))``.
+
+With both filters in bypass, ``Q0 = G0``, ``Q1 = G1`` and ``R = G1``, so
+``E = 0`` and the output equals the input exactly. Note that the correction
+is taken against the reduced level-0 result, not against ``G1``. Subtracting
+``G1`` would put the level-1 noise back with the opposite sign (a single
+bright pixel of +100 on a flat field comes out 20 codes dark).
+
+Reduce
+------
+
+Luma and guide use ``[1 2 1]`` in both directions::
+
+    S = sum(dy in -1..1, dx in -1..1) wv(dy) * wh(dx) * X[mir(2k+dy, H)][mir(2m+dx, W)]
+    X1[k][m] = rnd(S, 16)            wv = wh = (1, 2, 1)
+
+Chroma uses ``[1 2 1]`` vertically. Horizontally, an even ``m`` (Cb) uses
+``(1, 2, 1)`` at ``dx = -2, 0, 2`` and the result is ``rnd(S, 16)``. An odd
+``m`` (Cr) has no sample at ``2m``, so it uses ``(1, 3, 3, 1)`` at
+``dx = -3, -1, 1, 3`` and the result is ``rnd(S, 32)``. Both kernels are
+centred on column ``2m``, so a horizontal ramp in any channel reduces to
+exactly the level-0 value at ``2m`` away from the edges.
+
+The same reduce makes ``G1`` from ``G0`` (guide, luma, chroma) and ``R`` from
+``Q0`` (luma, chroma).
+
+Guided filter
+-------------
+
+Each level filters luma and chroma separately with the guide. For each pixel
+a window of ``N`` samples is taken:
+
+============  ==================================  ===================  ====
+Level         Luma window                          Chroma window        N
+============  ==================================  ===================  ====
+0, luma       rows y-2..y+2, columns x-2..x+2      \                    25
+0, chroma     \                                    rows y-2..y+2,       25
+                                                   columns x-4..x+4
+                                                   in steps of 2
+1, luma       rows k-2..k+2, columns m-2..m+2      \                    25
+1, chroma     \                                    rows k-2..k+2,       15
+                                                   columns m-2, m, m+2
+============  ==================================  ===================  ====
+
+A chroma window takes only its own component and the guide at the same
+positions. The level-1 chroma window is three samples wide so that the
+whole level-1 path reaches at most 14 level-0 columns from its centre, which
+the 16 columns of overlap on each side of a stripe cover.
+
+Over a window, with guide ``I`` and channel ``P`` (all 10-bit)::
+
+    SI = sum I    SII = sum I*I    SP = sum P    SIP = sum I*P
+    var = N*SII - SI*SI                     0 <= var < 2^30
+    cov = N*SIP - SI*SP                     |cov| < 2^30
+    den = var + N*N*eps                     eps: 16-bit register per level and channel
+
+The slope ``a`` is a 14-bit signed number with 11 fraction bits::
+
+    if den == 0:   a = 0
+    else:          q = min(floor(|cov| * 2048 / den), 8191)
+                   a = -q if cov < 0 else q
+
+``den`` is zero only when the guide is flat and ``eps`` is zero, and then
+``cov`` is zero too. The offset ``b`` is a 17-bit signed number with 3
+fraction bits::
+
+    b = rnd(SP*2048 - a*SI, N*256)          |b| < 2^16
+
+The coefficients are then averaged over a window of the same shape and
+size, centred on the output pixel, and applied to the centre guide sample::
+
+    SA = sum a     SB = sum b               over the window, N terms
+    Q  = clamp(rnd(SA*I + SB*256, N*2048))
+
+In bypass (a register bit per level), ``Q`` is the centre sample of ``P``
+itself and the coefficients are not used.
+
+Expand
+------
+
+``expand(E)`` interpolates the level-1 correction back to level 0 with the
+transposed reduce weights. For each level-0 position a set of level-1 rows
+and columns with integer weights is taken:
+
+=============================  =================================  =====
+Case                           Level-1 indices and weights         Norm
+=============================  =================================  =====
+row ``y`` even                 ``y/2``: 2                          2
+row ``y`` odd                  ``(y-1)/2``: 1, ``(y+1)/2``: 1      2
+luma, ``x`` even               ``x/2``: 2                          2
+luma, ``x`` odd                ``(x-1)/2``: 1, ``(x+1)/2``: 1      2
+Cb, ``x mod 4 = 0``            ``x/2``: 2                          2
+Cb, ``x mod 4 = 2``            ``(x-2)/2``: 1, ``(x+2)/2``: 1      2
+Cr, ``x mod 4 = 1``            ``(x+1)/2``: 3, ``(x-3)/2``: 1      4
+Cr, ``x mod 4 = 3``            ``(x-1)/2``: 3, ``(x+3)/2``: 1      4
+=============================  =================================  =====
+
+The level-1 indices are mirrored with ``H1`` and ``W1``. The correction is
+``X = rnd(sum wv*wh*E, normV*normH)`` and the output is
+``clamp(Q0[y][x] + X)``. The luma output uses the luma rows of the table, and
+the chroma output uses the Cb or Cr row for its column.
+
+Word formats
+------------
+
+==================  ======  ====================================
+Quantity            Bits    Format
+==================  ======  ====================================
+I, Y, C (any level) 10      unsigned
+SI, SP              15      unsigned
+SII, SIP            25      unsigned
+var, den            30      unsigned
+cov                 31      signed
+a                   14      signed, 11 fraction bits, |a| <= 8191
+b                   17      signed, 3 fraction bits
+SA                  19      signed
+SB                  21      signed
+Q0, Q1, R           10      unsigned, clamped
+E                   11      signed
+==================  ======  ====================================
+
+Units
+=====
+
+The level-0 path is a feed-forward pipeline of row tokens with no internal
+stall. The level-1 path runs decoupled from it through the level-1 input
+lines, and the output runs at the pace of ``out_ready``. One stripe is in the
+block at a time: the next ``in_sof`` is taken only after the last pixel of
+the previous stripe has left.
+
+======================  ==========================================  ====================
+Unit                    Function                                     Rate
+======================  ==========================================  ====================
+Input (dnr_input)       in_ handshake, stripe and row sequencing,    1 pixel/cycle
+                        row tokens, level-0 input lines, 5-row
+                        column window
+Reduce (dnr_reduce)     3-row reduce, used for G1 and for R          0.5 pixel/cycle
+Level-0 moments         vertical sums, horizontal running sums       1 window/cycle
+(dnr_l0_moments)
+Level-0 coefficients    var, cov, den, two restoring dividers with   1 window/cycle
+(dnr_l0_coef)           one quotient bit per stage, b
+Level-0 averaging       coefficient lines, 5-row window, sums,       1 pixel/cycle
+(dnr_l0_average)        blend to Q0
+Band delay (dnr_band)   8 rows of Q0 with R beside them              1 pixel/cycle
+Coarse engine           level-1 input lines, level-1 moments,        COARSE_LANES/8
+(dnr_coarse)            COARSE_LANES lanes, level-1 averaging and    window/cycle
+                        blend, expand lines
+Output (dnr_output)     E = Q1 - R, expand, recombine, clamp,        1 pixel/cycle
+                        out_ handshake
+Ring (dnr_ring)         ring node, registers, sensor interface,      ring_clk
+                        configuration and status crossings
+======================  ==========================================  ====================
+
+``COARSE_LANES`` is 2 or 3. A lane holds the whole coefficient datapath for
+one window (var and cov products, two iterative radix-4 dividers, b) and
+accepts a new window every 8 cycles, loading while it finishes the last.
+Level 1 needs 0.25 window per cycle at full input rate, so two lanes are
+fully busy and three give 50% headroom.
+
+Row tokens
+----------
+
+The input unit turns each input row ``t`` into ``W + 16`` tokens: ``W`` data
+tokens, one for each accepted pixel, and 16 flush tokens, one a cycle with
+``in_ready`` low. A stage that looks ``r`` columns ahead produces column
+``x`` when its input token ``x + r`` arrives. Past the right edge it takes
+the mirrored columns from its own history, which the flush tokens give it
+the cycles for. The stages of a level-0 row look ahead by 4 (moments), 4
+(averaging) and 3 plus 2 (reduce of Q0 and the band word), 13 in all, so 16
+flush tokens cover every stage.
+
+Tokens carry the row number, the column and a flag for data or flush. A
+stage that must mirror a row past the bottom edge does so from its own line
+buffer. After the last input row the input unit sends five drain rows of
+tokens (``t = H .. H+4``) with ``in_ready`` low. The moments stage uses the
+first two, the averaging stage the next two, and the reduce of Q0 the fifth
+when ``H`` is odd.
+
+Stage timing in row tokens:
+
+==========================================  ===================
+Event                                       Input token row
+==========================================  ===================
+Input row t written to the input lines      t
+Level-0 moments and coefficients, row t-2   t
+Q0 row t-4 written to the band delay        t
+G1 row k written to the level-1 lines       2k + 1
+R row k written beside Q0 row 2k+1          2k + 5
+==========================================  ===================
+
+Memories
+========
+
+The single-port SRAMs are the kit's fakeram_256x64 (16.72 x 42 um) and
+fakeram_256x128 (16.72 x 84 um). Every SRAM sits behind a wrapper
+(``sram_256x64``, ``sram_256x128``). Read data is registered straight out of
+the macro by a register on its own clock gate, with no logic in between,
+because the macro's clock-to-output of 218 ps carries a 10% derate (the kit
+gives only a typical view). SRAM clock pins are not gated. ``ce_in`` idles a
+macro. A read and a write never fall in the same cycle on one macro.
+
+==========================  ========  =====  ===========================  ==========  ===============
+Group                       Macro     Count  Contents                     Pixels per  Rows per macro
+                                                                          word
+==========================  ========  =====  ===========================  ==========  ===============
+Level-0 input lines         256x64    4      I0, Y, C (30 bits)           2           1 of W
+Level-1 input lines         256x64    3      I1, Y1, C1 (30 bits)         2           2 of W1
+Expand lines                256x64    2      Q1 Y and C (20 bits)         2           2 of W1
+Level-0 coefficient lines   256x128   4      aY, bY, aC, bC (62 bits)     2           1 of W
+Level-1 coefficient lines   256x128   4      aY, bY, aC, bC (62 bits)     2           1 of W1
+Band delay                  256x128   4      Q0 (20 bits) and R (20 bits) 4 Q0, 2 R   2 of W
+==========================  ========  =====  ===========================  ==========  ===============
+
+Word layouts, lowest bits first:
+
+- Input lines: pixel ``{I[9:0], Y[9:0], C[9:0]}`` with C in bits 9:0, two
+  pixels a word with the even column in bits 29:0.
+- Coefficient lines: pixel ``{aY, bY, aC, bC}`` with bC in bits 16:0, aC in
+  30:17, bY in 47:31 and aY in 61:48, two pixels a word with the even column
+  in bits 61:0.
+- Expand lines: pixel ``{Y[9:0], C[9:0]}``, two a word.
+- Band delay: Q0 of columns 4w to 4w+3 in bits 79:0 (20 bits each, lowest
+  column first), and in the words of odd rows ``2k+1`` the R of level-1
+  columns 2w and 2w+1 in bits 119:80. Bits 127:120 are written as zero.
+
+Line buffers and access schedule
+--------------------------------
+
+The level-0 input lines and both sets of coefficient lines are 5-row windows
+of four stored rows and one live row. Row ``t`` lives in slot ``t mod 4``.
+At an even column the unit reads the word of all four slots. At the next odd
+column it writes the live word into the slot of row ``t - 4``, whose word was
+read one column earlier. Reads and writes alternate without conflict at one
+pixel per cycle.
+
+The level-1 input lines hold six level-1 rows, row ``k`` in slot ``k mod 6``,
+two slots to a macro (address bit 7 selects the slot). The writer has
+priority. The coarse engine reads the five rows of a window column pair and
+waits a cycle on a collision.
+
+The expand lines hold four Q1 rows, row ``j`` in slot ``j mod 4``, two slots
+to a macro. The coarse engine writes, with priority, and the output reads.
+
+The band delay holds eight level-0 rows, row ``r`` in slot ``r mod 8``, two
+slots to a macro. The level-0 side writes one word every four columns and,
+during odd rows, reads rows ``2k-1`` and ``2k`` for the reduce of Q0. It has
+priority. The output reads Q0 of its row and R of the rows it needs and waits
+on a collision.
+
+Line latency
+============
+
+Times are in input row-token times (528 cycles at full rate) from the start
+of input row ``y``.
+
+============================================  ==============  ==============
+Event                                         2 lanes         3 lanes
+============================================  ==============  ==============
+G1 row k complete                             2k+1 (end)      same
+Coarse lanes finish coefficient row j         2j+5 to 2j+6.9  2j+5 to 2j+6.3
+Q1 row j complete (needs coefficient j+2)     2j+10.9         2j+10.3
+Output row y (odd rows need Q1 row (y+1)/2)   y+11.9          y+11.3
+Band delay rows held for row y                7.9             7.3
+============================================  ==============  ==============
+
+The band delay holds eight rows. The input unit starts input row ``t`` only
+when the band delay can take Q0 row ``t-4`` and, for odd ``t``, the level-1
+lines can take G1 row ``(t-1)/2``. The coarse engine starts level-1 centre
+row ``j`` only when the expand lines have room for Q1 row ``j-2``. Each of
+these waits depends only on rows that have already entered, so the block
+cannot deadlock, and output back-pressure stalls the input without dropping
+data.
+
+Clocks, resets and modes
+========================
+
+============  ==========  =========================  ========================
+Clock         Port        Period                     Uncertainty setup / hold
+============  ==========  =========================  ========================
+Pixel         pix_clk     841.7 ps                   25 ps / 10 ps
+Register ring ring_clk    10 ns, asynchronous        300 ps / 10 ps
+Scan shift    both        10 ns                      300 ps / 10 ps
+============  ==========  =========================  ========================
+
+Resets
+------
+
+``pix_rst_n`` and ``ring_rst_n`` are active low. Each passes through a
+two-flop synchronizer in its own domain for both assertion and release, and
+every flop of the domain takes the synchronized reset synchronously, because
+ASAP7's scan flops have no asynchronous reset. The ports ``in_ready``,
+``out_valid`` and ``ring_out_valid`` are gated by the synchronized reset, so
+they change only at a clock edge and are timed as ordinary port paths.
+Every clock gate is held open while its domain's synchronized reset is
+asserted. ``test_mode`` bypasses both synchronizers.
+
+==============  ==================================  ================================
+Reset           Minimum low time                    Why
+==============  ==================================  ================================
+pix_rst_n       40 pix_clk cycles (33.7 ns)         three ring_clk periods, so that
+                                                    the ring side always samples the
+                                                    pixel side's reset
+ring_rst_n      4 ring_clk cycles (40 ns)           synchronizer, gate cycle and the
+                                                    pixel side's view of it
+==============  ==================================  ================================
+
+The synchronized reset asserts at the second rising edge after the pin
+falls and releases at the second rising edge after the pin rises. A reset of
+the pixel domain alone aborts the stripe in progress: everything in the
+pixel pipeline is discarded, transfers accepted before the synchronized
+reset asserted are lost with it, and the DMA restarts with a stripe that
+begins with ``in_sof``. A reset of the ring domain alone returns the
+registers to their defaults, drops any frame in the node and sends the
+defaults to the pixel side as a new configuration.
+
+Configuration and status crossings
+----------------------------------
+
+Configuration (``CONTROL`` and the four ``EPS`` registers) crosses from
+ring_clk to pix_clk, and status crosses back, by the same four-phase
+handshake (``cdc_handshake``):
+
+- The source copies its registers into a held set, raises ``req``, waits
+  for the synchronized ``ack``, lowers ``req`` and waits for ``ack`` to
+  fall. It starts a transfer after any register write, on leaving its own
+  reset, and while the destination's ``pull`` is high.
+- The destination takes the held set into a staging copy when the
+  synchronized ``req`` rises and answers with ``ack``. It commits the
+  staging copy when ``req`` falls, unless it saw the source's reset during
+  the transfer, since a source reset also lowers ``req`` and may have
+  changed the held set while it was sampled.
+- A destination leaving its own reset holds ``pull`` high until it commits a
+  copy. The pixel side takes no ``in_sof`` while its ``pull`` is high, so a
+  stripe never runs on values that a ring read would not return.
+
+The pixel side samples its committed configuration at each ``in_sof``, so a
+write lands at the next stripe start after its transfer completes. The held
+set is bounded by a ``set_max_delay`` of one period of the receiving clock
+so that it settles before the synchronized ``req``. Because ``pull``,
+``req`` and ``ack`` are levels held until answered, no transfer is lost
+however short a reset of either side is, as long as it meets its minimum
+length.
+
+Modes, scan and clock gating
+----------------------------
+
+The modes are func (``scan_en = 0``, ``test_mode = 0``) and shift
+(``scan_en = 1``, ``test_mode = 1``). Scan is full, with 16 chains, none of
+which mixes clocks or ends on a synchronizer's first stage. Flops are swapped
+to SDFH (rising edge) and SDFL (falling edge) scan flops after synthesis. The
+falling-edge flops of the sensor interface go first in the ring clock's
+chain.
+
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, with SE tied to
+``scan_en``: one for the read-data register of each SRAM, one per coarse
+lane, and one for the ring-side registers.
+
+Ports
+=====
+
+=========  ======  =====================================================  ==============================
+Interface  Edge    Ports                                                  Budget (func)
+=========  ======  =====================================================  ==============================
+Pixel in   west    pix_clk, pix_rst_n, in_valid, in_ready, in_data[29:0]  input and output delay 340 ps,
+                   (guide 29:20, Y 19:10, C 9:0), in_sof, in_eol, in_eof  load 5 fF
+Pixel out  east    out_valid, out_ready, out_data[19:0] (Y 19:10,         input and output delay 420 ps,
+                   C 9:0), out_sof, out_eol, out_eof                      load 15 fF
+Ring       north   ring_clk, ring_rst_n, ring_in_valid,                   input and output delay 4.5 ns,
+                   ring_in_data[31:0], ring_out_valid,                    load 10 fF
+                   ring_out_data[31:0]
+Test       south   scan_en, test_mode, scan_in[15:0], scan_out[15:0]      40% of the period, load 10 fF
+=========  ======  =====================================================  ==============================
+
+Every input is driven by BUFx4_ASAP7_75t_L in the constraints. Port budgets
+count from the mean clock arrival at the registers. ``in_sof`` and
+``in_eof`` mark the first and last pixel of every stripe, and ``out_sof``
+and ``out_eof`` likewise. The details of each handshake are in the interface
+specification.
+
+Registers
+=========
+
+A ring frame is 32 bits: kind in 31:30 (0 read, 1 write, 2 read data, 3 write
+acknowledge), node id in 29:24, register index in 23:16 and data in 15:0. The
+node id is the parameter ``NODE_ID`` (default 6'h11).
+
+=====  ==============  ======  =======  ==============================================
+Index  Name            Access  Reset    Fields
+=====  ==============  ======  =======  ==============================================
+0x00   ID              R       0xD4E1   block identifier
+0x01   CONTROL         RW      0x0000   bit 0 level-0 bypass, bit 1 level-1 bypass
+0x02   EPS0_Y          RW      0x0100   eps of level-0 luma
+0x03   EPS0_C          RW      0x0100   eps of level-0 chroma
+0x04   EPS1_Y          RW      0x0100   eps of level-1 luma
+0x05   EPS1_C          RW      0x0100   eps of level-1 chroma
+0x06   STATUS          R       0x0000   bit 0 stripe in progress, bit 1 configuration
+                                        pending on the pixel side
+0x07   STRIPES         R       0x0000   stripes completed since the pixel reset, wraps
+0x08   DROPPED         R       0x0000   pixels discarded while waiting for in_sof,
+                                        saturates at 0xFFFF
+0x09   SENSOR_CTRL     RW      0x0000   drives the sensor's ctrl[15:0]
+0x0A   SENSOR_READING  R       0x0000   the sensor's last reading
+=====  ==============  ======  =======  ==============================================
+
+Other indices read as zero and ignore writes. STATUS, STRIPES and DROPPED are
+the ring side's copy of the pixel side's status, which crosses after each
+change.
+
+Sensor
+======
+
+``thermal_sensor`` is a 24 x 24 um black box with pins clk, ctrl[15:0],
+reading[15:0], VDD and VSS, all on the ring clock. Its outputs are valid
+3.0 ns after the rising clock edge, and its inputs need 1.2 ns setup and
+0.3 ns hold. It draws 0.4 mW.
+
+``ctrl`` is launched and ``reading`` is captured on the falling edge of
+ring_clk. That leaves 3.8 ns for ctrl setup and 2 ns for reading, and about
+5 ns of hold margin both ways, so hold does not rest on the fixer or on an
+output hold that the sensor does not promise.
+
+The views are the project's own: a LEF (signal pins on M6 and M7,
+obstruction on M1 to M5 over the whole body), a Liberty view for each corner
+(3.0 ns clk to reading at slow and typical, 0 ns at fast, no power groups)
+and a behavioural model. The model returns ``reading = {ctrl[3:0],
+level[ctrl[3:0]]}`` while ``ctrl[15]`` is set and zero otherwise, where
+``level`` is a table of 12-bit values that a bench sets.
+
+Sizes and margins
+=================
+
+The outline is set by 52% starting utilization, counted as synthesized
+standard-cell area plus all macro area, over a 1.4:1 core.
