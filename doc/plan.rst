@@ -464,8 +464,9 @@ Index  Name            Access  Reset    Fields
 0x03   EPS0_C          RW      0x0100   eps of level-0 chroma
 0x04   EPS1_Y          RW      0x0100   eps of level-1 luma
 0x05   EPS1_C          RW      0x0100   eps of level-1 chroma
-0x06   STATUS          R       0x0000   bit 0 stripe in progress, bit 1 configuration
-                                        pending on the pixel side
+0x06   STATUS          R       0x0002   bit 0 stripe in progress, bit 1 configuration
+                                        transfer pending (see the interface
+                                        specification)
 0x07   STRIPES         R       0x0000   stripes completed since the pixel reset, wraps
 0x08   DROPPED         R       0x0000   pixels discarded while waiting for in_sof,
                                         saturates at 0xFFFF
@@ -473,9 +474,12 @@ Index  Name            Access  Reset    Fields
 0x0A   SENSOR_READING  R       0x0000   the sensor's last reading
 =====  ==============  ======  =======  ==============================================
 
-Other indices read as zero and ignore writes. STATUS, STRIPES and DROPPED are
-the ring side's copy of the pixel side's status, which crosses after each
-change.
+Other indices read as zero and ignore writes. STATUS bit 0, STRIPES and
+DROPPED are the ring side's copy of the pixel side's status, which crosses
+after each change. STATUS bit 1 is kept on the ring side. It is set by a
+write to CONTROL or an EPS register and by a ring reset, and cleared when the
+pixel side has committed the current values. A frame leaves the node two
+ring_clk cycles after it arrives.
 
 Sensor
 ======

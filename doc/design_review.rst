@@ -1,0 +1,182 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice against the statement of work by reading, with
+concrete cases worked through it. Each row gives the failing case, its
+severity, the fix now in the specification (or why there is none), the test
+or run that covers it, and whether that test exists and passes. A row stays
+open until it does.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Level-1 Cr centred on an odd column: with a ramp of 10 per column,
+       Cr1 at m = 3 reads 70 where the guide reads 60, so level-1 chroma is
+       filtered against a guide half a column away. Pass-through cannot
+       show it.
+     - medium
+     - Cr reduces with (1, 3, 3, 1)/8 over 2m-3 to 2m+3 and expands with 3/4
+       and 1/4.
+     - model test of the ramp; bench run ``filters`` (ramp case)
+     - open
+   * - R2
+     - Two lanes at nine cycles a window give 1.056 Gpixel/s, below 1.06.
+     - medium
+     - The lane's 8-cycle interval includes load and unload.
+     - bench run ``workload`` (mpix_per_s); lane interval assertion
+     - open
+   * - R3
+     - Clock-gated registers miss a synchronous reset: eps survives a ring
+       reset, a gated lane keeps a stale result through a pixel reset.
+     - high
+     - Every clock gate is held open while its domain's reset is asserted.
+     - bench runs ``reset_ring`` and ``reset_pix``
+     - open
+   * - R4
+     - ``in_ready`` still high at the first edge of a pixel reset, so the
+       DMA counts a pixel that the block clears.
+     - medium
+     - Replaced by S3 below: ports are gated by the clocked synchronized
+       reset, the reset aborts the stripe and the DMA restarts it with
+       ``in_sof``.
+     - bench run ``reset_async``
+     - open
+   * - R5
+     - Configuration out of step after a reset of one domain alone (toggle
+       crossing loses the edge).
+     - medium
+     - Four-phase level handshake. A destination leaving reset pulls a
+       fresh copy and the pixel side takes no ``in_sof`` until it has one.
+     - bench runs ``reset_pix`` and ``reset_ring``
+     - open
+   * - R6
+     - The locked SRAM power was counted twice.
+     - medium
+     - Locked ``macro_mw`` gives 1.7 mW for each 256x128 and none for the
+       256x64. SRAM clocks are not gated.
+     - sign-off power on the first routed database
+     - open
+   * - R7
+     - ``cells = 100000`` lets 150,000 cells pass.
+     - medium
+     - None in the limits, since synthesis settings alone move the count
+       by half. The 50,000-cell target is held by our own counts.
+     - per-stage cell counts in ``runs/``
+     - open
+   * - R8
+     - The sensor's fast view promised an output hold that nobody gives.
+     - medium
+     - Fast view 0 ns, ``reading`` captured on the falling edge.
+     - sensor view check; hold on the sensor paths at FF
+     - open
+   * - R9
+     - Crossing data had no delay bound.
+     - medium
+     - One period of the receiving clock on every crossing.
+     - constraints; sign-off ``constrained`` and ``crossings``
+     - open
+   * - R10
+     - IR fails with point sources and the full SRAM load.
+     - high
+     - Bumps modelled as several points across each pad, a VDD and a VSS
+       bump beside the sensor.
+     - sign-off ``power`` and ``ir``; sensor pin IR check
+     - open
+   * - R11
+     - The lane count moved about 2,000 cells, and SRAM hold buffers were
+       not budgeted.
+     - medium
+     - A lane holds the whole coefficient datapath. Hold buffers are
+       counted after the clock tree.
+     - synthesis at two and three lanes; hold buffer count
+     - open
+   * - R12
+     - The floorplan sketch did not fit the 204 um core height.
+     - medium
+     - Columns hold at most two 256x128 or four 256x64.
+     - floorplan check; placed layout picture
+     - open
+   * - R13
+     - Sensor pins above M7 would break the layer rule.
+     - low
+     - Signal pins on M6 or M7.
+     - sensor view check; sign-off routing ``top_layer``
+     - open
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - ``D0 = Q0 - expand(G1)``: a single pixel of 500 on a flat field of
+       400 gives Q0 = 404, G1 = 425 and Q1 = 401, so the output is 380 and
+       a bright noise pixel turns dark.
+     - high
+     - The band delay holds Q0, and R = reduce(Q0) is written beside the
+       odd rows. The output is ``Q0 + expand(Q1 - R)``. Pass-through stays
+       exact, and the 21 macros suffice.
+     - model test of the flat-field case; bench run ``filters`` (noise
+       case, 400 to 404)
+     - open
+   * - S2
+     - A pixel reset of minimum length loses the configuration request,
+       because the request toggles back before the ring side samples it,
+       and the input waits for ever.
+     - medium
+     - The request is a level held until a copy is committed, and the pixel
+       reset's minimum length covers three ring periods, so no request is
+       lost.
+     - bench run ``reset_min``
+     - open
+   * - S3
+     - ``in_ready`` and ``out_valid`` fall asynchronously with the reset pin
+       into neighbours that are still clocked.
+     - medium
+     - Reset assertion is synchronized too. The ports are gated by the
+       clocked reset and timed as ordinary port paths.
+     - bench run ``reset_async``; sign-off timing of the port paths
+     - open
+   * - S4
+     - Level-1 chroma reached 22 level-0 columns against 16 of overlap, so
+       stripes show seams every 480 columns.
+     - medium
+     - The level-1 chroma window is three samples wide (N = 15), which
+       brings the reach to 14 columns.
+     - model reach test
+     - open
+   * - S5
+     - After a ring reset alone following an even number of writes, the
+       filter keeps the old eps while reads return the defaults.
+     - medium
+     - The ring side sends its defaults as a new transfer on leaving reset.
+     - bench run ``reset_ring`` with an even number of updates
+     - open
+   * - S6
+     - The flags were called frame flags, so a DMA may mark only the first
+       and last stripe of a frame and the block joins stripes.
+     - medium
+     - The interface specification states that ``in_sof`` and ``in_eof``
+       (and ``out_sof``, ``out_eof``) mark every stripe.
+     - bench run ``shapes`` (stripes back to back)
+     - open

@@ -1,0 +1,196 @@
+==========================
+Hercynite-DNR interfaces
+==========================
+
+This note gives what is seen at the ports and registers of the block, in
+enough detail to verify it. The algorithm, memories and timing are in the
+block specification. A transfer on a valid/ready interface takes place at a
+rising edge of ``pix_clk`` where both signals are high.
+
+Pixel input
+===========
+
+==========  ===  =========================================================
+Port        Dir  Meaning
+==========  ===  =========================================================
+in_valid    in   ``in_data`` and the flags hold a pixel
+in_ready    out  the block takes the pixel at this edge
+in_data     in   guide in 29:20, Y in 19:10, C in 9:0 (Cb on even columns)
+in_sof      in   first pixel of a stripe
+in_eol      in   last pixel of a row
+in_eof      in   last pixel of a stripe, given together with ``in_eol``
+==========  ===  =========================================================
+
+The flags mark every stripe, not only the first and last stripe of a frame.
+A frame of 16 stripes therefore carries 16 pairs of ``in_sof`` and
+``in_eof``.
+
+The block is idle after reset once the pixel side holds a committed
+configuration (see `Configuration`_). While idle, ``in_ready`` is high and a
+pixel without ``in_sof`` is discarded and counted in DROPPED. The pixel with
+``in_sof`` starts a stripe. It is column 0 of row 0.
+
+The width ``W`` is the number of pixels of row 0, up to and including the
+first ``in_eol``. Every later row takes exactly ``W`` pixels, and ``in_eol``
+is not checked there. ``in_eof`` is honoured only on the last pixel of a
+row. It ends the stripe with ``H`` rows. ``in_sof``, ``in_eol`` and
+``in_eof`` on any other pixel of a stripe are ignored. ``W`` must be even and
+from 32 to 512, and ``H`` from 16 to 65535. The output of a stripe outside
+these ranges is not defined.
+
+Within a stripe ``in_ready`` is:
+
+- high from the first pixel of a row until its last, unless the row waits
+  for room in the band delay or the level-1 lines (see the specification,
+  section Line latency);
+- low for the 16 cycles after the last pixel of each row;
+- low after the last row until the last output pixel of the stripe has been
+  taken (five drain rows, then the tail of the output).
+
+The block is idle again from the cycle after the ``out_eof`` transfer, so an
+``in_sof`` can be taken in that cycle.
+
+Pixel output
+============
+
+==========  ===  ============================================
+Port        Dir  Meaning
+==========  ===  ============================================
+out_valid   out  ``out_data`` and the flags hold a pixel
+out_ready   in   the tone mapper takes the pixel at this edge
+out_data    out  Y in 19:10, C in 9:0
+out_sof     out  first pixel of a stripe
+out_eol     out  last pixel of a row
+out_eof     out  last pixel of a stripe, with ``out_eol``
+==========  ===  ============================================
+
+Pixels leave in raster order, ``W`` a row and ``H`` rows a stripe, the same
+count as entered. Once ``out_valid`` is high, it and the data and flags stay
+unchanged until the transfer. ``out_valid`` does not depend on
+``out_ready`` in the same cycle. ``out_ready`` may be low for any time.
+Back-pressure fills the band delay and then stops the input, and no pixel
+is dropped.
+
+Register ring
+=============
+
+==============  ===  =========================================
+Port            Dir  Meaning
+==============  ===  =========================================
+ring_in_valid   in   a frame is on ``ring_in_data``
+ring_in_data    in   frame from the previous node
+ring_out_valid  out  a frame is on ``ring_out_data``
+ring_out_data   out  frame to the next node
+==============  ===  =========================================
+
+The ring has no back-pressure. Every frame taken at a rising edge of
+``ring_clk`` leaves two rising edges later, so ``ring_out_valid`` is
+``ring_in_valid`` delayed by two cycles and frames keep their order.
+
+==========  ======================================================
+Bits        Field
+==========  ======================================================
+31:30       kind: 0 read, 1 write, 2 read data, 3 write acknowledge
+29:24       node id
+23:16       register index
+15:0        data
+==========  ======================================================
+
+A read or write whose node id equals ``NODE_ID`` is answered in place: a
+read becomes read data carrying the register value, and a write becomes a
+write acknowledge carrying the written data, with node id and index
+unchanged. Every other frame, including read data and write acknowledges
+with this node's id, leaves unchanged. A write to a read-only or unused index
+is acknowledged and has no effect. A read of an unused index returns zero.
+
+The registers are listed in the specification, section Registers.
+
+Configuration
+=============
+
+CONTROL and the EPS registers take their new value in the ring cycle of the
+write. The pixel side uses a copy of them, which crosses by handshake
+(specification, section Configuration and status crossings):
+
+- STATUS bit 1 is set from the ring cycle after a write to CONTROL or an
+  EPS register, and after a ring reset, until the pixel side has committed
+  a copy holding the registers' current values. It is then cleared.
+- A stripe uses the copy committed before the cycle in which its ``in_sof``
+  is taken. A copy committed in that same cycle, or later, applies from the
+  next stripe.
+- A transfer completes within 16 ring cycles after the write while the
+  pixel domain is out of reset.
+- A write during a transfer starts a further transfer when the first one
+  ends, so the last value written always arrives.
+
+STATUS bit 0, STRIPES and DROPPED are the ring side's copy of the pixel
+side's status. It is sent after each change of those values and arrives
+within 16 ring cycles. A read that meets an arriving copy in the same cycle
+returns the copy before it.
+
+Sensor
+======
+
+SENSOR_CTRL drives the sensor's ``ctrl`` from a register clocked on the
+falling edge of ``ring_clk``. SENSOR_READING returns a register that samples
+the sensor's ``reading`` on every falling edge. A write to SENSOR_CTRL at
+rising edge ``n`` reaches ``ctrl`` at the falling edge after ``n``. The
+sensor samples it at edge ``n+1`` and its new reading is captured at the
+falling edge after ``n+1``. A read of SENSOR_READING taken at edge ``n+2``
+or later returns the reading made with the new control value, and a read
+before that returns the earlier one.
+
+Resets
+======
+
+Each reset is asserted and released through a two-flop synchronizer. The
+domain's synchronized reset asserts at the second rising edge of its clock
+after the pin falls, and releases at the second rising edge after the pin
+rises. From that first edge on, the domain's outputs (``in_ready`` and
+``out_valid`` for the pixel side, ``ring_out_valid`` for the ring) are low,
+and no transfer takes place, until the reset has been released. The minimum
+low times of the pins are 40 ``pix_clk`` cycles for ``pix_rst_n`` and 4
+``ring_clk`` cycles for ``ring_rst_n``.
+
+Pixel reset alone
+  The stripe in progress is aborted. Pixels taken before the synchronized
+  reset asserted are lost with it, and the output stops at a pixel boundary.
+  After the release, ``in_ready`` stays low until a fresh configuration copy
+  has been committed (which needs the ring domain out of reset). The DMA
+  restarts with a new stripe. STRIPES and DROPPED restart from zero and
+  their new values cross to the ring side.
+
+Ring reset alone
+  Frames in the node are dropped. The registers return to their reset
+  values, and the defaults are sent to the pixel side as a new
+  configuration, which applies from the next stripe start. A stripe in
+  progress finishes with the configuration it started with.
+
+Both resets
+  The block returns to its state after power-up reset.
+
+Requests that meet
+==================
+
+=================================================  ============================================
+Case                                               Outcome
+=================================================  ============================================
+Ring write while the pixel side starts a stripe    the stripe uses the copy committed before
+                                                   its ``in_sof`` cycle
+Status read while a new status copy arrives        the read returns the copy before it
+SENSOR_CTRL write while a reading is made          readings made before the new control
+                                                   reaches the sensor are returned until the
+                                                   capture two edges after the write
+``in_eof`` together with ``in_eol``                the stripe ends after that row
+``in_eof`` without ``in_eol`` in row 0             ignored, the row continues
+Frame for another node                             forwarded unchanged after two cycles
+Back-pressure at the end of a stripe               ``in_ready`` stays low until ``out_eof`` is
+                                                   taken, and no pixel is lost
+Pixel reset during any of the above                the stripe is aborted, the ring side is
+                                                   not affected, and a fresh configuration is
+                                                   requested
+Ring reset during a configuration transfer         the pixel side keeps its last committed
+                                                   copy, then commits the defaults
+Ring reset during a status transfer                the ring side returns to zero status and
+                                                   requests a fresh copy
+=================================================  ============================================
