@@ -101,7 +101,8 @@ read becomes read data carrying the register value, and a write becomes a
 write acknowledge carrying the written data, with node id and index
 unchanged. Every other frame, including read data and write acknowledges
 with this node's id, leaves unchanged. A write to a read-only or unused index
-is acknowledged and has no effect. A read of an unused index returns zero.
+is acknowledged, carrying the written data, and has no effect. CONTROL bits
+15:2 read as zero and ignore writes. A read of an unused index returns zero.
 
 The registers are listed in the specification, section Registers.
 
@@ -112,9 +113,10 @@ CONTROL and the EPS registers take their new value in the ring cycle of the
 write. The pixel side uses a copy of them, which crosses by handshake
 (specification, section Configuration and status crossings):
 
-- STATUS bit 1 is set from the ring cycle after a write to CONTROL or an
-  EPS register, and after a ring reset, until the pixel side has committed
-  a copy holding the registers' current values. It is then cleared.
+- STATUS bit 1 reads as one in every read that follows a write to CONTROL
+  or an EPS register, and after a ring reset, until the pixel side has
+  committed a copy holding the registers' current values. It then reads as
+  zero.
 - A stripe uses the copy committed before the cycle in which its ``in_sof``
   is taken. A copy committed in that same cycle, or later, applies from the
   next stripe.

@@ -397,9 +397,14 @@ handshake (``cdc_handshake``):
   reset, and while the destination's ``pull`` is high.
 - The destination takes the held set into a staging copy when the
   synchronized ``req`` rises and answers with ``ack``. It commits the
-  staging copy when ``req`` falls, unless it saw the source's reset during
-  the transfer, since a source reset also lowers ``req`` and may have
-  changed the held set while it was sampled.
+  staging copy one cycle after it sees ``req`` fall, unless it saw the
+  source's reset during the transfer, since a source reset also lowers
+  ``req`` and may have changed the held set while it was sampled. The extra
+  cycle is there because the synchronizers of ``req`` and of the source's
+  reset can resolve one cycle apart.
+- Out of its own reset the source takes ``ack`` as high until it sees it
+  low, so it never starts while the destination still holds a transfer
+  open.
 - A destination leaving its own reset holds ``pull`` high until it commits a
   copy. The pixel side takes no ``in_sof`` while its ``pull`` is high, so a
   stripe never runs on values that a ring read would not return.
