@@ -35,15 +35,20 @@ first ``in_eol``. Every later row takes exactly ``W`` pixels, and ``in_eol``
 is not checked there. ``in_eof`` is honoured only on the last pixel of a
 row. It ends the stripe with ``H`` rows. ``in_sof``, ``in_eol`` and
 ``in_eof`` on any other pixel of a stripe are ignored. ``W`` must be even and
-from 32 to 512, and ``H`` from 16 to 65535. The output of a stripe outside
+from 32 to 512, and ``H`` from 16 to 16383. The output of a stripe outside
 these ranges is not defined.
 
 Within a stripe ``in_ready`` is:
 
 - high from the first pixel of a row until its last, unless the row waits
   for room in the band delay or the level-1 lines (see the specification,
-  section Line latency);
-- low for the 16 cycles after the last pixel of each row;
+  section Line latency). When ``in_valid`` has gaps, ``in_ready`` may also
+  fall for single cycles within a row, so the DMA must not rely on it
+  staying high;
+- low for the 16 cycles after the last pixel of each row. After row 0 only,
+  whose length is not known before its ``in_eol``, the block may take the
+  first pixel of row 1 in the cycle after ``in_eol`` and hold it through
+  the flush;
 - low after the last row until the last output pixel of the stripe has been
   taken (five drain rows, then the tail of the output).
 

@@ -31,7 +31,7 @@ Stripe geometry
 ---------------
 
 A stripe is ``W`` columns by ``H`` rows. ``W`` is even and from 32 to 512, and
-``H`` is from 16 to 65535. The DMA must keep to these ranges, and the block
+``H`` is from 16 to 16383. The DMA must keep to these ranges, and the block
 gives no defined output for a stripe outside them. Column 0 carries Cb, so
 chroma is Cb on even columns and Cr on odd columns.
 

@@ -223,7 +223,7 @@ def process_stripe(pixels, config=None):
             raise ValueError(f"{key} must be a 16-bit value")
     g0 = unpack_pixels(pixels)
     height, width = g0["I"].shape
-    if width % 2 or not 32 <= width <= 512 or not 16 <= height <= 65535:
+    if width % 2 or not 32 <= width <= 512 or not 16 <= height <= 16383:
         raise ValueError(f"stripe {width} x {height} is outside the supported geometry")
 
     g1 = {name: reduce(g0[name], chroma=name == "C") for name in "IYC"}

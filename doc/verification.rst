@@ -1,0 +1,150 @@
+============
+Verification
+============
+
+Top-level testbench
+===================
+
+The testbench ``tb/dnr_tb.sv`` (module ``dnr_tb``) holds one instance of
+``dnr`` with its default parameters. It was written from the block
+specification and the interface specification, and it is judged against the
+expected files that the reference model writes to ``tests/cases/``. Every
+output pixel is compared with the model, together with its ``out_sof``,
+``out_eol`` and ``out_eof`` flags. The register ring is driven frame by frame
+and checked against a register model built from the register table. The scan
+ports and ``test_mode`` are held at 0.
+
+``pix_clk`` takes its period from ``+period_ns``. ``ring_clk`` runs at 10 ns
+with a phase offset drawn from the seed, so every run meets the pixel clock at
+a different phase, and the phase drifts by 0.12 pixel periods every ring cycle.
+
+Monitors
+--------
+
+These checks run in every test:
+
+- The bench models both two-flop reset synchronizers. From the second rising
+  edge after a reset pin falls until the second edge after it rises,
+  ``in_ready`` and ``out_valid`` (pixel reset) or ``ring_out_valid`` (ring
+  reset) must be low at every edge. These three ports may change only at a
+  rising edge of their own clock.
+- Once ``out_valid`` is high, it and ``out_data`` and the flags must hold
+  until the transfer. An output pixel taken with no pixel expected fails, and
+  a pixel reset clears what was expected.
+- ``in_ready`` must be low for the 16 cycles after the last pixel of each row,
+  and from the ``in_eof`` transfer until ``out_eof`` is taken. It must be high
+  while the block is idle with a committed configuration, which includes the
+  cycle after ``out_eof``.
+- Every ring frame must leave exactly two ring cycles after it was taken.
+  Frames for other nodes, and read data or write acknowledges carrying this
+  node's id, must leave unchanged. Reads must return the register model's
+  value, with only bits 1:0 of CONTROL compared.
+- STATUS bit 0, STRIPES and DROPPED must read a value that the pixel side held
+  at some time in the 17 ring cycles before the read, counted as the stated 16
+  cycles plus the edge at which the read is taken. After a pixel reset the
+  values from before it stay acceptable until 17 cycles after the release, and
+  after a ring reset zero is acceptable for that long.
+- STATUS bit 1 must be set one and two ring cycles after a configuration write
+  or a ring reset. It must be clear 17 cycles after the last one, or 33 cycles
+  when that write fell within 17 cycles of the one before, provided the pixel
+  side was out of reset meanwhile.
+- A read of SENSOR_READING taken two or more ring edges after a SENSOR_CTRL
+  write must return the reading for the new control value, and an earlier read
+  the one before.
+- Each test has a watchdog, and a stripe fails when no pixel moves for 40,000
+  cycles.
+
+The bench reads the cases with ``$readmemh`` and fails when a file is missing
+or does not hold exactly ``W*H`` values. It waits for each configuration by
+polling STATUS bit 1 and ends with ``BENCH PASS`` only when no check failed.
+The first failed check prints ``BENCH FAIL`` with its reason and stops the run
+with ``$fatal``.
+
+Runs
+----
+
+===============================  ===================================================  =================================
+Run                              What it checks                                       Specification
+===============================  ===================================================  =================================
+``+test=workload``               The workload case at full rate with ``out_ready``    Throughput, Sign-off setup
+                                 high. Prints ``FIGURE mpix_per_s`` (input pixels
+                                 over the time from the first to the last accepted
+                                 pixel) and ``FIGURE cycles`` (``in_sof`` to
+                                 ``out_eof``). Fails below 1060 Mpixel/s.
+``+test=gaps +seed=1``,          The gaps case with random gaps on ``in_valid`` and   Pixel input, Pixel output,
+``+test=gaps +seed=2``           ``out_ready``, then output stalls of up to 1,500     Line latency
+                                 cycles that fill the band delay and stop the input.
+``+test=shapes +seed=3``         narrow, odd and pass back to back with gaps, each    Stripe geometry, Pixel input
+                                 configured while the stripe before it drains.
+``+test=filters +seed=4``        ramp, bypass0, bypass1, noise, extremes and          Algorithm, review R1
+                                 small_eps with their own registers. The noise
+                                 pixel (row 8, column 32) must come out at Y 400 to
+                                 404.
+``+test=ring +seed=5``           Reset values, three rounds of writes to every        Registers, Register ring,
+                                 register, unused indices, back-to-back traffic for   Sensor
+                                 this node and others, readout of all 16 sensor
+                                 levels, a SENSOR_CTRL write followed by reads one,
+                                 two and three edges later, and STATUS bit 1 read
+                                 right after a write.
+``+test=pixel_reset +seed=6``    Pixel reset alone mid-stripe during ring traffic,    Resets, review R3 and R5
+                                 with the next ``in_sof`` waiting from the first
+                                 cycle after the release. R3: the input stopped by
+                                 ``out_ready`` low, pixel reset at minimum length,
+                                 then small_eps. R5: one EPS write, then two, each
+                                 followed by a pixel reset mid-stripe and a stripe
+                                 with the read-back values. A pixel reset inside a
+                                 long ring reset, during which ``in_ready`` must
+                                 stay low.
+``+test=ring_reset +seed=7``     Ring reset alone at minimum length during a stripe   Resets, review R3 and R5
+                                 and during ring traffic, with frames sent through
+                                 the reset. The stripe keeps its configuration, the
+                                 registers read back as defaults and reset_default
+                                 follows. The same after four, two and one EPS
+                                 writes.
+``+test=minimum_reset +seed=8``  Both resets at minimum length from the simulator's   Resets, Configuration and status
+                                 start state, then each kind alone and together at    crossings, review R9
+                                 minimum length. Each kind is then started at 16
+                                 points over the 17 ring cycles after four EPS
+                                 writes, and every reset is followed by a stripe
+                                 chosen by a ring read of the registers.
+``+test=reset_drop +seed=9``     Ten resets of random kind and length, dropped at     Resets, review R4
+                                 random points within a cycle during pixel and ring
+                                 traffic.
+``+test=stripe_end +seed=10``    Pixels before ``in_sof`` counted in DROPPED, stray   Pixel input, Requests that meet
+                                 flags that the interface ignores, back-pressure on
+                                 the last row and on the ``out_eof`` pixel, STATUS
+                                 and STRIPES read while they change, pixels waiting
+                                 through the drain, and DROPPED saturating at
+                                 0xFFFF.
+===============================  ===================================================  =================================
+
+Running the bench
+-----------------
+
+The sign-off command builds and runs every run listed in ``design.json``::
+
+    signoff run signoff/dnr.toml --only design,bench
+
+A single run can be built and started by hand from the repository root::
+
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+      --top-module dnr_tb -j 4 --Mdir build/bench/obj -o bench \
+      tb/dnr_sensor_pkg.sv views/thermal_sensor.sv sim/*.sv rtl/*.sv tb/dnr_tb.sv
+    build/bench/obj/bench +test=ring_reset +seed=7 +period_ns=0.8417
+
+``+cases=DIR`` reads the cases from another folder.
+
+What the bench does not check
+-----------------------------
+
+- Scan shift and ``test_mode``, which stay at 0.
+- That ``in_ready`` stays high within a row except while a row waits for room.
+  This is seen only through the workload rate.
+- Reset pins that change within 20 ps of a clock edge. The bench moves every
+  pin change away from the edges so that its synchronizer model agrees with the
+  block, and it does not model metastability.
+- The cycle in which a configuration copy is committed. It is seen only
+  through STATUS bit 1 and the stripes that follow.
+- Bits 15:2 of CONTROL, which the specification does not define.
+- Stripes outside the specified sizes, whose output is not defined.
+- Changes of the sensor levels while a reading is made.
