@@ -52,8 +52,8 @@ Within a stripe ``in_ready`` is:
 - low after the last row until the last output pixel of the stripe has been
   taken (five drain rows, then the tail of the output).
 
-The block is idle again from the cycle after the ``out_eof`` transfer, so an
-``in_sof`` can be taken in that cycle.
+The block is idle again, with ``in_ready`` high, within 8 cycles after the
+``out_eof`` transfer.
 
 Pixel output
 ============
