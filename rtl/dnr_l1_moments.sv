@@ -77,7 +77,8 @@ module dnr_l1_moments #(
   logic        room;
   logic        stripe_end;
 
-  assign setup_ok = setup_wait == 2'd0;
+  // The width is known once G1 row 0 is complete, so nothing moves before that.
+  assign setup_ok = (setup_wait == 2'd0) && (rows_complete != 16'd0);
 
   always_ff @(posedge clk) begin
     row_plus1     <= row + 16'd1;
