@@ -62,7 +62,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps +seed=1",
+      "+test=gaps +seed=2",
+      "+test=shapes +seed=3",
+      "+test=filters +seed=4",
+      "+test=ring +seed=5",
+      "+test=reset_pix +seed=6",
+      "+test=reset_ring +seed=7",
+      "+test=reset_min +seed=8",
+      "+test=reset_async +seed=9",
+      "+test=stripe_end +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

@@ -86,7 +86,7 @@ Run                              What it checks                                 
                                  levels, a SENSOR_CTRL write followed by reads one,
                                  two and three edges later, and STATUS bit 1 read
                                  right after a write.
-``+test=pixel_reset +seed=6``    Pixel reset alone mid-stripe during ring traffic,    Resets, review R3 and R5
+``+test=reset_pix +seed=6``      Pixel reset alone mid-stripe during ring traffic,    Resets, review R3 and R5
                                  with the next ``in_sof`` waiting from the first
                                  cycle after the release. R3: the input stopped by
                                  ``out_ready`` low, pixel reset at minimum length,
@@ -95,19 +95,19 @@ Run                              What it checks                                 
                                  with the read-back values. A pixel reset inside a
                                  long ring reset, during which ``in_ready`` must
                                  stay low.
-``+test=ring_reset +seed=7``     Ring reset alone at minimum length during a stripe   Resets, review R3 and R5
+``+test=reset_ring +seed=7``     Ring reset alone at minimum length during a stripe   Resets, review R3 and R5
                                  and during ring traffic, with frames sent through
                                  the reset. The stripe keeps its configuration, the
                                  registers read back as defaults and reset_default
                                  follows. The same after four, two and one EPS
                                  writes.
-``+test=minimum_reset +seed=8``  Both resets at minimum length from the simulator's   Resets, Configuration and status
+``+test=reset_min +seed=8``      Both resets at minimum length from the simulator's   Resets, Configuration and status
                                  start state, then each kind alone and together at    crossings, review R9
                                  minimum length. Each kind is then started at 16
                                  points over the 17 ring cycles after four EPS
                                  writes, and every reset is followed by a stripe
                                  chosen by a ring read of the registers.
-``+test=reset_drop +seed=9``     Ten resets of random kind and length, dropped at     Resets, review R4
+``+test=reset_async +seed=9``    Ten resets of random kind and length, dropped at     Resets, review R4
                                  random points within a cycle during pixel and ring
                                  traffic.
 ``+test=stripe_end +seed=10``    Pixels before ``in_sof`` counted in DROPPED, stray   Pixel input, Requests that meet
@@ -130,7 +130,7 @@ A single run can be built and started by hand from the repository root::
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       --top-module dnr_tb -j 4 --Mdir build/bench/obj -o bench \
       tb/dnr_sensor_pkg.sv views/thermal_sensor.sv sim/*.sv rtl/*.sv tb/dnr_tb.sv
-    build/bench/obj/bench +test=ring_reset +seed=7 +period_ns=0.8417
+    build/bench/obj/bench +test=reset_ring +seed=7 +period_ns=0.8417
 
 ``+cases=DIR`` reads the cases from another folder.
 
