@@ -1,6 +1,6 @@
 // Cross-spectral guided denoiser over a two-level Laplacian pyramid.
 module dnr #(
-  parameter int          COARSE_LANES = 3,
+  parameter int          COARSE_LANES = 2,
   parameter logic [5:0]  NODE_ID      = 6'h11
 ) (
   // PIXEL INPUT
