@@ -46,9 +46,10 @@ Within a stripe ``in_ready`` is:
   fall for single cycles within a row, so the DMA must not rely on it
   staying high;
 - low for the 16 cycles after the last pixel of each row. After row 0 only,
-  whose length is not known before its ``in_eol``, the block may take the
-  first pixel of row 1 in the cycle after ``in_eol`` and hold it through
-  the flush;
+  whose length is not known before its ``in_eol``, ``in_ready`` may stay
+  high in the cycle after ``in_eol``. A pixel taken in that cycle is the
+  first pixel of row 1 and is held through the flush. In either case
+  ``in_ready`` is then low for at least the next 15 cycles;
 - low after the last row until the last output pixel of the stripe has been
   taken (five drain rows, then the tail of the output).
 
@@ -118,17 +119,20 @@ CONTROL and the EPS registers take their new value in the ring cycle of the
 write. The pixel side uses a copy of them, which crosses by handshake
 (specification, section Configuration and status crossings):
 
-- STATUS bit 1 reads as one in every read that follows a write to CONTROL
-  or an EPS register, and after a ring reset, until the pixel side has
-  committed a copy holding the registers' current values. It then reads as
-  zero.
+- A transfer starts after a write to CONTROL or an EPS register, after a
+  ring reset, and after a pixel reset, when the pixel side asks for a fresh
+  copy.
+- STATUS bit 1 reads as one in every read that follows such a start, until
+  the pixel side has committed a copy holding the registers' current
+  values. It then reads as zero. It reads as zero at no other time.
 - A stripe uses the copy committed before the cycle in which its ``in_sof``
   is taken. A copy committed in that same cycle, or later, applies from the
   next stripe.
-- A transfer completes within 16 ring cycles after the write while the
-  pixel domain is out of reset.
-- A write during a transfer starts a further transfer when the first one
-  ends, so the last value written always arrives.
+- With both domains out of reset, a transfer completes within 16 ring
+  cycles after its start, or after the end of the transfer before it if
+  one was in progress. A write during a transfer therefore starts a further
+  transfer when the first one ends, so the last value written always
+  arrives.
 
 STATUS bit 0, STRIPES and DROPPED are the ring side's copy of the pixel
 side's status. It is sent after each change of those values and arrives
@@ -163,7 +167,8 @@ Pixel reset alone
   The stripe in progress is aborted. Pixels taken before the synchronized
   reset asserted are lost with it, and the output stops at a pixel boundary.
   After the release, ``in_ready`` stays low until a fresh configuration copy
-  has been committed (which needs the ring domain out of reset). The DMA
+  has been committed (which needs the ring domain out of reset). STATUS bit
+  1 reads as one until then. The DMA
   restarts with a new stripe. STRIPES and DROPPED restart from zero and
   their new values cross to the ring side.
 
@@ -193,9 +198,10 @@ SENSOR_CTRL write while a reading is made          readings made before the new 
 Frame for another node                             forwarded unchanged after two cycles
 Back-pressure at the end of a stripe               ``in_ready`` stays low until ``out_eof`` is
                                                    taken, and no pixel is lost
-Pixel reset during any of the above                the stripe is aborted, the ring side is
-                                                   not affected, and a fresh configuration is
-                                                   requested
+Pixel reset during any of the above                the stripe is aborted, the ring side's
+                                                   registers are not affected, and a fresh
+                                                   configuration is requested (STATUS bit 1
+                                                   reads as one until it is committed)
 Ring reset during a configuration transfer         the pixel side keeps its last committed
                                                    copy, then commits the defaults
 Ring reset during a status transfer                the ring side returns to zero status and

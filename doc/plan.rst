@@ -482,8 +482,9 @@ Index  Name            Access  Reset    Fields
 Other indices read as zero and ignore writes. STATUS bit 0, STRIPES and
 DROPPED are the ring side's copy of the pixel side's status, which crosses
 after each change. STATUS bit 1 is kept on the ring side. It is set by a
-write to CONTROL or an EPS register and by a ring reset, and cleared when the
-pixel side has committed the current values. A frame leaves the node two
+write to CONTROL or an EPS register, by a ring reset and by the pixel side's
+request for a fresh copy after a pixel reset, and cleared when the pixel side
+has committed the current values. A frame leaves the node two
 ring_clk cycles after it arrives.
 
 Sensor

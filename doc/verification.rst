@@ -23,8 +23,9 @@ Monitors
 
 These checks run in every test:
 
-- The bench models both two-flop reset synchronizers. From the second rising
-  edge after a reset pin falls until the second edge after it rises,
+- The bench models both two-flop reset synchronizers. The synchronized reset
+  asserts at the second rising edge of its clock after the pin falls and
+  releases at the second rising edge after the pin rises. In between,
   ``in_ready`` and ``out_valid`` (pixel reset) or ``ring_out_valid`` (ring
   reset) must be low at every edge. These three ports may change only at a
   rising edge of their own clock.
@@ -32,22 +33,40 @@ These checks run in every test:
   until the transfer. An output pixel taken with no pixel expected fails, and
   a pixel reset clears what was expected.
 - ``in_ready`` must be low for the 16 cycles after the last pixel of each row,
-  and from the ``in_eof`` transfer until ``out_eof`` is taken. It must be high
-  while the block is idle with a committed configuration, which includes the
-  cycle after ``out_eof``.
+  and from the ``in_eof`` transfer until ``out_eof`` is taken. After row 0 it
+  may be high in the cycle after ``in_eol``. When the first pixel of row 1 is
+  taken in that cycle, the 16 low cycles start one cycle later.
+- Within a row, from its first pixel to its last, ``in_ready`` may be low only
+  for single cycles, and only once ``in_valid`` has been low at some edge
+  since the ``in_sof`` of the stripe. A row waits for room only before its
+  first pixel.
+- ``in_ready`` must be high by the eighth edge after the ``out_eof`` transfer
+  and stay high while the block is idle. The block is also known to be idle
+  and configured once STATUS bit 1 reads zero after a write or ring reset
+  that came after the last pixel reset.
 - Every ring frame must leave exactly two ring cycles after it was taken.
   Frames for other nodes, and read data or write acknowledges carrying this
   node's id, must leave unchanged. Reads must return the register model's
-  value, with only bits 1:0 of CONTROL compared.
+  value. CONTROL is compared in all 16 bits, and every configuration write
+  sets bits 15:2 at random, so the stripes that follow also show that those
+  bits are ignored.
 - STATUS bit 0, STRIPES and DROPPED must read a value that the pixel side held
   at some time in the 17 ring cycles before the read, counted as the stated 16
   cycles plus the edge at which the read is taken. After a pixel reset the
   values from before it stay acceptable until 17 cycles after the release, and
   after a ring reset zero is acceptable for that long.
-- STATUS bit 1 must be set one and two ring cycles after a configuration write
-  or a ring reset. It must be clear 17 cycles after the last one, or 33 cycles
-  when that write fell within 17 cycles of the one before, provided the pixel
-  side was out of reset meanwhile.
+- STATUS bit 1 is judged against events, which are writes to CONTROL or an
+  EPS register and releases of the ring reset. It must read one in reads
+  taken one and two ring cycles after an event, since two synchronizers lie
+  between the write and any commit. Once it has read zero it must read zero
+  until the next event. It must read zero from the 17th ring cycle after an
+  event, counted as the stated 16 cycles plus the edge at which the read is
+  taken. An event within the 16 cycles of an earlier transfer starts a
+  further one, so the bound moves 16 cycles past that transfer's bound. The
+  bound is not applied when the pixel domain has been in reset since the
+  first event of such a run, or when the pixel side's fresh copy after a
+  pixel reset (seen as ``in_ready`` rising) was committed less than 16 ring
+  cycles before that event.
 - A read of SENSOR_READING taken two or more ring edges after a SENSOR_CTRL
   write must return the reading for the new control value, and an earlier read
   the one before.
@@ -138,13 +157,15 @@ What the bench does not check
 -----------------------------
 
 - Scan shift and ``test_mode``, which stay at 0.
-- That ``in_ready`` stays high within a row except while a row waits for room.
-  This is seen only through the workload rate.
+- Whether a row that has not started waits only for room in the band delay
+  or the level-1 lines. ``in_ready`` before the first pixel of a row is seen
+  only through the workload rate and the stall limit.
 - Reset pins that change within 20 ps of a clock edge. The bench moves every
   pin change away from the edges so that its synchronizer model agrees with the
   block, and it does not model metastability.
 - The cycle in which a configuration copy is committed. It is seen only
   through STATUS bit 1 and the stripes that follow.
-- Bits 15:2 of CONTROL, which the specification does not define.
+- How long the transfer that a pixel reset requests may take, which the
+  interface specification does not bound.
 - Stripes outside the specified sizes, whose output is not defined.
 - Changes of the sensor levels while a reading is made.

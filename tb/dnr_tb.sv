@@ -75,15 +75,17 @@ module dnr_tb;
   localparam logic [7:0]  REG_SENSOR_READING = 8'h0A;
   localparam logic [15:0] ID_VALUE = 16'hD4E1;
   localparam logic [15:0] EPS_DEFAULT = 16'h0100;
-  localparam logic [15:0] CONTROL_BITS = 16'h0003;  // the other bits of CONTROL are not specified
+  localparam logic [15:0] CONTROL_MASK = 16'h0003;  // bits 15:2 read as zero and ignore writes
   localparam int          RING_LATENCY = 2;
   localparam real         RING_PERIOD = 10.0;
   localparam int          PIX_RESET_CYCLES = 40;
   localparam int          RING_RESET_CYCLES = 4;
   localparam int          ROW_FLUSH = 16;
+  localparam int          IDLE_LIMIT = 8;           // pixel cycles from the out_eof transfer to idle
   localparam int          CROSSING_CYCLES = 16;
   localparam real         MIN_MPIX_PER_S = 1060.0;
   localparam int          STALL_LIMIT = 40000;      // pixel cycles without any transfer
+  localparam int          MAX_HEIGHT = 16383;
   localparam int          MAX_CASES = 16;
   localparam int          MAX_PIXELS = 65536;
   localparam logic [31:0] EMPTY = 32'hFFFF_FFFF;
@@ -227,7 +229,7 @@ module dnr_tb;
     $readmemh(path, meta_mem);
     if (meta_mem[6] == EMPTY || meta_mem[7] != EMPTY)
       fail($sformatf("%s does not hold exactly seven values", path));
-    if (meta_mem[0] < 32 || meta_mem[0] > 512 || meta_mem[0][0] || meta_mem[1] < 16 || meta_mem[1] > 65535)
+    if (meta_mem[0] < 32 || meta_mem[0] > 512 || meta_mem[0][0] || meta_mem[1] < 16 || meta_mem[1] > MAX_HEIGHT)
       fail($sformatf("%s gives a stripe outside the specified sizes", path));
     case_name[index] = name;
     case_width[index] = int'(meta_mem[0]);
@@ -291,6 +293,12 @@ module dnr_tb;
   int          input_width = 0;
   int          input_pixels = 0;
   int          row_gap_left = 0;
+  longint      row_end_cycle = 0;
+  bit          row_zero_grace = 1'b0;     // row 0 may take the first pixel of row 1 in the cycle after its in_eol
+  bit          row_fell = 1'b0;           // in_ready was low at the last edge within a row
+  bit          input_gap_seen = 1'b0;     // in_valid has had a gap since the in_sof of this stripe
+  int          idle_grace = 0;
+  real         pix_ready_time = -1.0e9;   // first edge with in_ready high after the last pixel reset
   bit          committed = 1'b0;          // the pixel side is known to hold a committed configuration
   int          expect_case [$];
   bit          expect_check [$];
@@ -355,6 +363,10 @@ module dnr_tb;
     input_open = 1'b0;
     input_done = 1'b0;
     row_gap_left = 0;
+    row_zero_grace = 1'b0;
+    row_fell = 1'b0;
+    input_gap_seen = 1'b0;
+    idle_grace = 0;
     committed = 1'b0;
     pixel_busy = 1'b0;
     pixel_stripes = '0;
@@ -382,6 +394,7 @@ module dnr_tb;
       input_col = 0;
       input_width = 0;
       input_pixels = 0;
+      input_gap_seen = 1'b0;
       first_in_time = $realtime;
       sof_cycle = pix_cycle;
       committed = 1'b1;
@@ -400,6 +413,8 @@ module dnr_tb;
     end
 
     row_gap_left = ROW_FLUSH;
+    row_end_cycle = pix_cycle;
+    row_zero_grace = (input_row == 0);
     if (input_width != case_width[expect_case[$]])
       fail($sformatf("row 0 of case %s ended after %0d pixels", case_name[expect_case[$]], input_width));
     if (in_eof) begin
@@ -456,6 +471,7 @@ module dnr_tb;
     out_position = 0;
     input_done = 1'b0;
     committed = 1'b1;
+    idle_grace = IDLE_LIMIT;
     pixel_busy = 1'b0;
     pixel_stripes++;
     push_status();
@@ -464,6 +480,7 @@ module dnr_tb;
   endfunction
 
   always @(posedge pix_clk) begin
+    bit flush_edge;
     pix_cycle++;
     pix_edge_time = $realtime;
     if (!pix_shadow[1]) begin
@@ -480,15 +497,46 @@ module dnr_tb;
         pix_reset_end = $realtime;
       pix_in_reset = 1'b0;
       if (pix_armed) begin
+        if (in_ready && pix_ready_time < pix_reset_end)
+          pix_ready_time = $realtime;
+
+        // row flush, which after row 0 starts one cycle late when the first pixel of row 1 is taken early
+        flush_edge = row_gap_left > 0;
         if (row_gap_left > 0) begin
-          if (in_ready)
-            fail($sformatf("in_ready is high %0d cycles after the last pixel of a row", ROW_FLUSH + 1 - row_gap_left));
-          row_gap_left--;
+          if (in_ready && !row_zero_grace)
+            fail($sformatf("in_ready is high %0d cycles after the last pixel of row %0d", pix_cycle - row_end_cycle,
+                           input_done ? input_row : input_row - 1));
+          if (!(in_ready && row_zero_grace && in_valid))
+            row_gap_left--;
         end
+        row_zero_grace = 1'b0;
+
+        // within a row
+        if (input_open && !in_valid)
+          input_gap_seen = 1'b1;
+        if (input_open && input_col > 0 && !flush_edge && !in_ready) begin
+          if (row_fell)
+            fail($sformatf("in_ready is low for two cycles within row %0d", input_row));
+          if (!input_gap_seen)
+            fail($sformatf("in_ready fell within row %0d although in_valid had no gap", input_row));
+          row_fell = 1'b1;
+        end else begin
+          row_fell = 1'b0;
+        end
+
+        // stripe end and idle
         if (input_done && in_ready)
           fail("in_ready is high after the last row of a stripe before out_eof was taken");
-        if (committed && !input_open && !input_done && !in_ready)
-          fail("in_ready is low while the block is idle");
+        if (committed && !input_open && !input_done) begin
+          if (in_ready)
+            idle_grace = 0;
+          else if (idle_grace == 0)
+            fail("in_ready is low while the block is idle");
+          else if (idle_grace == 1)
+            fail($sformatf("in_ready is still low %0d cycles after the out_eof transfer", IDLE_LIMIT));
+          else
+            idle_grace--;
+        end
 
         if (out_waiting) begin
           if (!out_valid)
@@ -659,10 +707,36 @@ module dnr_tb;
   logic [31:0] ring_answer [int];
   int          ring_frames = 0;
   int          ring_dropped = 0;
-  longint      config_event_cycle = -1000;
-  longint      config_previous_cycle = -1000;
-  real         config_event_time = -1.0e9;
   bit          status_busy_seen = 1'b0;
+
+  // CONFIGURATION TRANSFER MODEL
+
+  longint      config_event_cycle = -1000;  // last write to CONTROL or EPS, or last ring reset release
+  real         config_event_time = -1.0e9;
+  real         config_chain_start = -1.0e9; // first event of the transfers that may have run back to back since
+  real         config_deadline = -1.0e9;    // latest end of the transfer that carries the current values
+  bit          config_clear_read = 1'b0;    // STATUS bit 1 has read zero since the last event
+
+  // Each transfer ends within 16 ring cycles of its start. An event while a transfer may still be
+  // running starts a further one when that ends.
+  function automatic void config_event(longint cycle, real event_time);
+    if (event_time <= config_deadline) begin
+      config_deadline += real'(CROSSING_CYCLES) * RING_PERIOD;
+    end else begin
+      config_chain_start = event_time;
+      config_deadline = event_time + real'(CROSSING_CYCLES) * RING_PERIOD;
+    end
+    config_event_cycle = cycle;
+    config_event_time = event_time;
+    config_clear_read = 1'b0;
+  endfunction
+
+  // The bound holds only while the pixel domain is out of reset. After a pixel reset its own fresh
+  // copy is a transfer too, which ends within 16 ring cycles of the pixel side's commit (in_ready high).
+  function automatic bit config_bound_holds();
+    return !pix_in_reset && pix_reset_start < config_chain_start && pix_ready_time > pix_reset_end
+        && config_chain_start >= pix_ready_time + real'(CROSSING_CYCLES) * RING_PERIOD;
+  endfunction
 
   // REGISTER MODEL
 
@@ -683,16 +757,13 @@ module dnr_tb;
     sensor_write_value.push_back(16'h0000);
   endfunction
 
-  function automatic void model_write(logic [7:0] index, logic [15:0] value, longint cycle);
+  function automatic void model_write(logic [7:0] index, logic [15:0] value, longint cycle, real taken_time);
     if (index == REG_CONTROL)
-      model_control = value;
+      model_control = value & CONTROL_MASK;
     if (index >= REG_EPS0_Y && index <= REG_EPS1_C)
       model_eps[index - REG_EPS0_Y] = value;
-    if (index >= REG_CONTROL && index <= REG_EPS1_C) begin
-      config_previous_cycle = config_event_cycle;
-      config_event_cycle = cycle;
-      config_event_time = ring_phase + real'(cycle - 1) * RING_PERIOD;
-    end
+    if (index >= REG_CONTROL && index <= REG_EPS1_C)
+      config_event(cycle, taken_time);
     if (index == REG_SENSOR_CTRL) begin
       model_sensor_ctrl = value;
       sensor_write_cycle.push_back(cycle);
@@ -723,8 +794,6 @@ module dnr_tb;
 
   function automatic void check_status_read(logic [15:0] value, longint cycle, real taken_time, real left_time);
     longint age;
-    int bound;
-    bit pixel_quiet;
     if (value[15:2] != '0)
       fail($sformatf("STATUS reads %h with unspecified bits set", value));
     if (!status_read_ok(0, {15'd0, value[0]}, taken_time, left_time))
@@ -732,13 +801,21 @@ module dnr_tb;
     if (value[0])
       status_busy_seen = 1'b1;
 
+    // Two synchronizers lie between the write and any commit, so the first two reads after it must
+    // read one. A read taken at the 16th edge may still miss the transfer's end.
     age = cycle - config_event_cycle;
-    bound = (config_event_cycle - config_previous_cycle <= CROSSING_CYCLES + 1) ? 2 * CROSSING_CYCLES + 1 : CROSSING_CYCLES + 1;
-    pixel_quiet = pix_reset_end < config_event_time - 2.0 * RING_PERIOD && !pix_in_reset;
     if (age >= 1 && age <= 2 && !value[1])
       fail($sformatf("STATUS bit 1 is clear %0d ring cycles after a configuration write or ring reset", age));
-    if (age > bound && pixel_quiet && value[1])
-      fail($sformatf("STATUS bit 1 is still set %0d ring cycles after the last configuration write or ring reset", age));
+    if (value[1] && config_clear_read)
+      fail("STATUS bit 1 reads one again with no configuration write or ring reset since it read zero");
+    if (value[1] && taken_time > config_deadline + 0.5 * RING_PERIOD && config_bound_holds())
+      fail($sformatf("STATUS bit 1 is still set %0d ring cycles after the last configuration write or ring reset (%0d since the first of a back-to-back run)",
+                     age, longint'((taken_time - config_chain_start) / RING_PERIOD + 0.5)));
+    if (!value[1]) begin
+      config_clear_read = 1'b1;
+      if (pix_reset_end < config_event_time && !pix_in_reset)
+        committed = 1'b1;
+    end
   endfunction
 
   // RING MONITOR
@@ -774,7 +851,7 @@ module dnr_tb;
     end else if (kind == KIND_WRITE) begin
       if (answer != {KIND_ACK, node, index, data})
         fail($sformatf("write %h was answered with %h", entry.frame, answer));
-      model_write(index, data, entry.cycle);
+      model_write(index, data, entry.cycle, taken_time);
     end else begin
       if (answer[31:16] != {KIND_DATA, node, index})
         fail($sformatf("read %h was answered with %h", entry.frame, answer));
@@ -787,8 +864,8 @@ module dnr_tb;
         default: expected = 16'h0000;
       endcase
       if (index == REG_CONTROL) begin
-        if ((answer[15:0] & CONTROL_BITS) != (expected & CONTROL_BITS))
-          fail($sformatf("CONTROL reads %h, expected %h in bits 1:0", answer[15:0], expected));
+        if (answer[15:0] != expected)
+          fail($sformatf("CONTROL reads %h, expected %h", answer[15:0], expected));
       end else if (index == REG_STATUS) begin
         check_status_read(answer[15:0], entry.cycle, taken_time, $realtime);
       end else if (index == REG_STRIPES || index == REG_DROPPED) begin
@@ -830,9 +907,7 @@ module dnr_tb;
     end else begin
       if (ring_in_reset) begin
         ring_reset_end = $realtime;
-        config_previous_cycle = config_event_cycle;
-        config_event_cycle = ring_cycle - 1;
-        config_event_time = $realtime - RING_PERIOD;
+        config_event(ring_cycle - 1, $realtime - RING_PERIOD);
       end
       ring_in_reset = 1'b0;
       if (ring_armed) begin
@@ -952,7 +1027,8 @@ module dnr_tb;
     int seq [5];
     logic [31:0] answer;
     bit answered;
-    ring_issue({KIND_WRITE, NODE_ID, REG_CONTROL, control}, seq[0]);
+    // bits 15:2 get random values, which must read back as zero and leave the stripes unchanged
+    ring_issue({KIND_WRITE, NODE_ID, REG_CONTROL, control | {14'(random_word()), 2'b00}}, seq[0]);
     ring_issue({KIND_WRITE, NODE_ID, REG_EPS0_Y, eps0_y}, seq[1]);
     ring_issue({KIND_WRITE, NODE_ID, REG_EPS0_C, eps0_c}, seq[2]);
     ring_issue({KIND_WRITE, NODE_ID, REG_EPS1_Y, eps1_y}, seq[3]);
@@ -984,7 +1060,7 @@ module dnr_tb;
     for (int choice = 0; choice < 2 && index < 0; choice++) begin
       int candidate;
       candidate = (choice == 0) ? first_choice : second_choice;
-      same = (value[0] & CONTROL_BITS) == (case_control[candidate] & CONTROL_BITS);
+      same = value[0] == (case_control[candidate] & CONTROL_MASK);
       for (int channel = 0; channel < 4; channel++)
         same = same && value[1 + channel] == case_eps[candidate][channel];
       if (same)
