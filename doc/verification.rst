@@ -34,16 +34,18 @@ These checks run in every test:
   a pixel reset clears what was expected.
 - ``in_ready`` must be low for the 16 cycles after the last pixel of each row,
   and from the ``in_eof`` transfer until ``out_eof`` is taken. After row 0 it
-  may be high in the cycle after ``in_eol``. When the first pixel of row 1 is
-  taken in that cycle, the 16 low cycles start one cycle later.
+  may be high in the first of those cycles, whether or not a pixel is taken
+  then, and the other 15 must be low. That low run may last longer. A pixel
+  taken in the first cycle is the first pixel of row 1.
 - Within a row, from its first pixel to its last, ``in_ready`` may be low only
   for single cycles, and only once ``in_valid`` has been low at some edge
   since the ``in_sof`` of the stripe. A row waits for room only before its
-  first pixel.
+  first pixel. The low run after row 0 is not part of row 1 here.
 - ``in_ready`` must be high by the eighth edge after the ``out_eof`` transfer
-  and stay high while the block is idle. The block is also known to be idle
-  and configured once STATUS bit 1 reads zero after a write or ring reset
-  that came after the last pixel reset.
+  and stay high while the block is idle. After a pixel reset the block is
+  known to be idle and configured once STATUS bit 1 reads zero in a read
+  taken after the release, or one pixel cycle after the bound of the fresh
+  copy's transfer (see below), whichever comes first.
 - Every ring frame must leave exactly two ring cycles after it was taken.
   Frames for other nodes, and read data or write acknowledges carrying this
   node's id, must leave unchanged. Reads must return the register model's
@@ -55,18 +57,33 @@ These checks run in every test:
   cycles plus the edge at which the read is taken. After a pixel reset the
   values from before it stay acceptable until 17 cycles after the release, and
   after a ring reset zero is acceptable for that long.
-- STATUS bit 1 is judged against events, which are writes to CONTROL or an
-  EPS register and releases of the ring reset. It must read one in reads
-  taken one and two ring cycles after an event, since two synchronizers lie
-  between the write and any commit. Once it has read zero it must read zero
-  until the next event. It must read zero from the 17th ring cycle after an
-  event, counted as the stated 16 cycles plus the edge at which the read is
-  taken. An event within the 16 cycles of an earlier transfer starts a
-  further one, so the bound moves 16 cycles past that transfer's bound. The
-  bound is not applied when the pixel domain has been in reset since the
-  first event of such a run, or when the pixel side's fresh copy after a
-  pixel reset (seen as ``in_ready`` rising) was committed less than 16 ring
-  cycles before that event.
+- STATUS bit 1 is judged against transfer starts. A start is a write to
+  CONTROL or an EPS register, a release of the ring reset, or the pixel
+  side's request for a fresh copy. The interface specification places that
+  request after a pixel reset without fixing its cycle, so the bench takes
+  it to fall anywhere from the assertion of the synchronized pixel reset to
+  its release. The bit must then behave as follows.
+
+  - It must read one in reads taken one and two ring cycles after a write or
+    a ring reset release, since two synchronizers lie between a start and any
+    commit.
+  - It must read one in every read taken after a pixel reset's release until
+    ``in_ready`` first rises, which marks the commit of the fresh copy. No
+    copy can be committed while the pixel side is in reset, so the same holds
+    from a write made during a pixel reset or less than two ring cycles
+    before it, and from a read of one that follows a zero within a pixel
+    reset.
+  - Once it has read zero it must read zero until the next start.
+  - With both domains out of reset it must read zero from the 17th ring cycle
+    after a start, counted as the stated 16 cycles plus the edge at which the
+    read is taken. The pixel side's start is counted from the release. A
+    start while an earlier transfer may still run adds 16 cycles to that
+    transfer's bound. A transfer that a reset meets, and a start made during
+    a reset, get their 16 cycles from the time both domains are out of reset
+    again.
+  - After a pixel reset an idle block must have ``in_ready`` high from one
+    pixel cycle after the bound of its fresh copy.
+
 - A read of SENSOR_READING taken two or more ring edges after a SENSOR_CTRL
   write must return the reading for the new control value, and an earlier read
   the one before.
@@ -94,7 +111,9 @@ Run                              What it checks                                 
 ``+test=gaps +seed=2``           ``out_ready``, then output stalls of up to 1,500     Line latency
                                  cycles that fill the band delay and stop the input.
 ``+test=shapes +seed=3``         narrow, odd and pass back to back with gaps, each    Stripe geometry, Pixel input
-                                 configured while the stripe before it drains.
+                                 configured while the stripe before it drains. No
+                                 pixel is offered in the cycle after row 0's
+                                 ``in_eol``.
 ``+test=filters +seed=4``        ramp, bypass0, bypass1, noise, extremes and          Algorithm, review R1
                                  small_eps with their own registers. The noise
                                  pixel (row 8, column 32) must come out at Y 400 to
@@ -108,7 +127,8 @@ Run                              What it checks                                 
 ``+test=reset_pix +seed=6``      Pixel reset alone mid-stripe during ring traffic,    Resets, review R3 and R5
                                  with the next ``in_sof`` waiting from the first
                                  cycle after the release. R3: the input stopped by
-                                 ``out_ready`` low, pixel reset at minimum length,
+                                 ``out_ready`` low, pixel reset at minimum length
+                                 with STATUS read in every ring cycle across it,
                                  then small_eps. R5: one EPS write, then two, each
                                  followed by a pixel reset mid-stripe and a stripe
                                  with the read-back values. A pixel reset inside a
@@ -124,8 +144,10 @@ Run                              What it checks                                 
                                  start state, then each kind alone and together at    crossings, review R9
                                  minimum length. Each kind is then started at 16
                                  points over the 17 ring cycles after four EPS
-                                 writes, and every reset is followed by a stripe
-                                 chosen by a ring read of the registers.
+                                 writes, with STATUS read in every ring cycle for
+                                 30 cycles from the reset, and every reset is
+                                 followed by a stripe chosen by a ring read of the
+                                 registers.
 ``+test=reset_async +seed=9``    Ten resets of random kind and length, dropped at     Resets, review R4
                                  random points within a cycle during pixel and ring
                                  traffic.
@@ -165,7 +187,10 @@ What the bench does not check
   block, and it does not model metastability.
 - The cycle in which a configuration copy is committed. It is seen only
   through STATUS bit 1 and the stripes that follow.
-- How long the transfer that a pixel reset requests may take, which the
-  interface specification does not bound.
+- The cycle in which the pixel side asks for a fresh copy. STATUS bit 1 may
+  rise at any point of a pixel reset.
+- Whether writes that meet a transfer are merged into one further transfer.
+  The bound gives every start its own 16 cycles, which is the longest that
+  the interface specification allows.
 - Stripes outside the specified sizes, whose output is not defined.
 - Changes of the sensor levels while a reading is made.

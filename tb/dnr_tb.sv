@@ -294,7 +294,9 @@ module dnr_tb;
   int          input_pixels = 0;
   int          row_gap_left = 0;
   longint      row_end_cycle = 0;
-  bit          row_zero_grace = 1'b0;     // row 0 may take the first pixel of row 1 in the cycle after its in_eol
+  bit          row_zero_grace = 1'b0;     // in_ready may be high in the cycle after the in_eol of row 0
+  bit          row_zero_run = 1'b0;       // the low cycles that follow row 0 may last longer than 15
+  bit          row_zero_tail = 1'b0;
   bit          row_fell = 1'b0;           // in_ready was low at the last edge within a row
   bit          input_gap_seen = 1'b0;     // in_valid has had a gap since the in_sof of this stripe
   int          idle_grace = 0;
@@ -356,6 +358,7 @@ module dnr_tb;
     pix_resets++;
     pix_reset_start = $realtime;
     pix_reset_end = 1.0e18;
+    config_log(LOG_PIX_DOWN, $realtime - pix_period);
     expect_case.delete();
     expect_check.delete();
     out_position = 0;
@@ -364,6 +367,8 @@ module dnr_tb;
     input_done = 1'b0;
     row_gap_left = 0;
     row_zero_grace = 1'b0;
+    row_zero_run = 1'b0;
+    row_zero_tail = 1'b0;
     row_fell = 1'b0;
     input_gap_seen = 1'b0;
     idle_grace = 0;
@@ -415,6 +420,8 @@ module dnr_tb;
     row_gap_left = ROW_FLUSH;
     row_end_cycle = pix_cycle;
     row_zero_grace = (input_row == 0);
+    row_zero_run = (input_row == 0);
+    row_zero_tail = 1'b0;
     if (input_width != case_width[expect_case[$]])
       fail($sformatf("row 0 of case %s ended after %0d pixels", case_name[expect_case[$]], input_width));
     if (in_eof) begin
@@ -493,21 +500,40 @@ module dnr_tb;
       if (out_valid)
         fail("out_valid is high while the pixel reset is asserted");
     end else begin
-      if (pix_in_reset)
+      if (pix_in_reset) begin
         pix_reset_end = $realtime;
+        config_log(LOG_PIX_UP, $realtime - pix_period);
+      end
       pix_in_reset = 1'b0;
       if (pix_armed) begin
-        if (in_ready && pix_ready_time < pix_reset_end)
+        if (in_ready && pix_ready_time < pix_reset_end) begin
           pix_ready_time = $realtime;
+          config_log(LOG_READY, $realtime - pix_period);
+        end
 
-        // row flush, which after row 0 starts one cycle late when the first pixel of row 1 is taken early
-        flush_edge = row_gap_left > 0;
+        // with the fresh copy's bound passed, an idle block must take pixels
+        if (!committed && config_copy_due()) begin
+          if (!input_open && !input_done) begin
+            if (!in_ready)
+              fail($sformatf("in_ready is still low %.1f ns after the pixel reset released, beyond the bound of the fresh configuration copy",
+                             $realtime - pix_reset_end + pix_period));
+            copies_due++;
+          end
+          committed = 1'b1;
+        end
+
+        // row flush. After row 0 the first of the 16 cycles may have in_ready high, with or without a
+        // pixel taken, and the low run that follows may last longer than its 15 cycles.
+        flush_edge = row_gap_left > 0 || row_zero_tail;
         if (row_gap_left > 0) begin
           if (in_ready && !row_zero_grace)
             fail($sformatf("in_ready is high %0d cycles after the last pixel of row %0d", pix_cycle - row_end_cycle,
                            input_done ? input_row : input_row - 1));
-          if (!(in_ready && row_zero_grace && in_valid))
-            row_gap_left--;
+          row_gap_left--;
+          if (row_gap_left == 0)
+            row_zero_tail = row_zero_run;
+        end else if (row_zero_tail && in_ready) begin
+          row_zero_tail = 1'b0;
         end
         row_zero_grace = 1'b0;
 
@@ -591,6 +617,8 @@ module dnr_tb;
 
   // PIXEL DRIVER
 
+  bit row_zero_pause = 1'b0;   // offer no pixel in the cycle after the in_eol of row 0
+
   // Send one stripe of a case. Returns early when a pixel reset aborts it. Stray flags go on pixels where
   // the interface specification has them ignored: in_sof after the first pixel, in_eol outside row 0,
   // and in_eof away from the last pixel of a row.
@@ -601,16 +629,20 @@ module dnr_tb;
     int resets;
     int gap_left;
     int col;
+    bit paused;
     longint taken;
     width = case_width[index];
     count = width * case_height[index];
     pixel = 0;
     resets = pix_resets;
     gap_left = 0;
+    paused = 1'b0;
     driver_active = 1'b1;
     @(negedge pix_clk);
     while (pixel < count && pix_resets == resets) begin
-      if (gap_left > 0 || (burst_percent > 0 && chance(burst_percent)) || chance(gap_percent)) begin
+      if (gap_left > 0 || (burst_percent > 0 && chance(burst_percent)) || chance(gap_percent)
+          || (row_zero_pause && pixel == width && !paused)) begin
+        paused = pixel == width;
         gap_left = (gap_left > 0) ? gap_left - 1 : ((burst_percent > 0 && chance(50)) ? random_below(48) : 0);
         in_valid = 1'b0;
         in_data = 30'(random_word());
@@ -711,31 +743,162 @@ module dnr_tb;
 
   // CONFIGURATION TRANSFER MODEL
 
-  longint      config_event_cycle = -1000;  // last write to CONTROL or EPS, or last ring reset release
-  real         config_event_time = -1.0e9;
-  real         config_chain_start = -1.0e9; // first event of the transfers that may have run back to back since
-  real         config_deadline = -1.0e9;    // latest end of the transfer that carries the current values
-  bit          config_clear_read = 1'b0;    // STATUS bit 1 has read zero since the last event
+  // Transfer starts and resets are logged at the time they took effect and replayed in time order,
+  // because a write is seen only when its acknowledge leaves the node two cycles later.
+  localparam int  LOG_WRITE = 0;
+  localparam int  LOG_PIX_DOWN = 1;
+  localparam int  LOG_PIX_UP = 2;
+  localparam int  LOG_RING_DOWN = 3;
+  localparam int  LOG_RING_UP = 4;
+  localparam int  LOG_READY = 5;                 // in_ready first high after a pixel reset, logged at the edge before
+  localparam int  LOG_ASKED = 6;                 // STATUS bit 1 read as one in a pixel reset after it read zero
+  localparam real TRANSFER_TIME = real'(CROSSING_CYCLES) * RING_PERIOD;
+  localparam real LOG_DELAY = 4.0 * RING_PERIOD; // entries older than this are complete and folded
 
-  // Each transfer ends within 16 ring cycles of its start. An event while a transfer may still be
-  // running starts a further one when that ends.
-  function automatic void config_event(longint cycle, real event_time);
-    if (event_time <= config_deadline) begin
-      config_deadline += real'(CROSSING_CYCLES) * RING_PERIOD;
-    end else begin
-      config_chain_start = event_time;
-      config_deadline = event_time + real'(CROSSING_CYCLES) * RING_PERIOD;
-    end
-    config_event_cycle = cycle;
-    config_event_time = event_time;
-    config_clear_read = 1'b0;
+  typedef struct {
+    real deadline;       // latest end of the transfers started so far
+    int  held;           // transfers whose 16 cycles count from the release of the reset in progress
+    bit  pix_down;
+    bit  ring_down;
+    real copy_deadline;  // latest commit of the fresh copy that the last pixel reset requested
+    bit  copy_held;      // that copy waits for a release
+    real last_start;
+    real last_mark;      // last start or ring reset, after which STATUS bit 1 may read one again
+    real one_from;       // STATUS bit 1 must read one after this until in_ready rises
+  } config_state_t;
+
+  config_state_t config_base;
+  real           config_log_time [$];
+  int            config_log_kind [$];
+  longint        config_event_cycle = -1000;   // ring cycle of the last write to CONTROL or EPS, or ring reset release
+  real           config_zero_time = -1.0e9;    // last read of STATUS bit 1 as zero
+  int            status_one_reads = 0;         // reads held to one by a pixel reset
+  int            status_zero_reads = 0;        // reads held to zero by a transfer bound
+  int            copies_due = 0;               // fresh copies whose bound passed with the block idle
+
+  function automatic void config_init();
+    config_base.deadline = -1.0e9;
+    config_base.held = 0;
+    config_base.pix_down = 1'b0;
+    config_base.ring_down = 1'b0;
+    config_base.copy_deadline = -1.0e9;
+    config_base.copy_held = 1'b0;
+    config_base.last_start = -1.0e9;
+    config_base.last_mark = -1.0e9;
+    config_base.one_from = 1.0e18;
   endfunction
 
-  // The bound holds only while the pixel domain is out of reset. After a pixel reset its own fresh
-  // copy is a transfer too, which ends within 16 ring cycles of the pixel side's commit (in_ready high).
-  function automatic bit config_bound_holds();
-    return !pix_in_reset && pix_reset_start < config_chain_start && pix_ready_time > pix_reset_end
-        && config_chain_start >= pix_ready_time + real'(CROSSING_CYCLES) * RING_PERIOD;
+  // A start while a transfer may still be running begins its own 16 cycles when that one ends.
+  function automatic void config_start(ref config_state_t state, input real at);
+    if (state.pix_down || state.ring_down)
+      state.held++;
+    else if (at <= state.deadline)
+      state.deadline += TRANSFER_TIME;
+    else
+      state.deadline = at + TRANSFER_TIME;
+    if (state.pix_down && at < state.one_from)
+      state.one_from = at;
+    state.last_start = at;
+    if (!state.pix_down)
+      state.last_mark = at;
+  endfunction
+
+  // The bound holds with both domains out of reset. Every transfer that a reset meets may still be
+  // open, and each gets its full 16 cycles again once both domains are out of reset.
+  function automatic void config_freeze(ref config_state_t state, input real at);
+    if (!state.pix_down && !state.ring_down) begin
+      if (at <= state.deadline)
+        state.held += int'($floor((state.deadline - at) / TRANSFER_TIME)) + 1;
+      if (at <= state.copy_deadline)
+        state.copy_held = 1'b1;
+    end
+    if (!state.pix_down)
+      state.last_mark = at;
+  endfunction
+
+  function automatic void config_thaw(ref config_state_t state, input real at);
+    if (state.held > 0)
+      state.deadline = at + real'(state.held) * TRANSFER_TIME;
+    state.held = 0;
+    if (state.copy_held)
+      state.copy_deadline = state.deadline;
+    state.copy_held = 1'b0;
+  endfunction
+
+  function automatic void config_apply(ref config_state_t state, input int kind, input real at);
+    case (kind)
+      LOG_WRITE: config_start(state, at);
+      LOG_PIX_DOWN: begin
+        config_freeze(state, at);
+        state.last_mark = 1.0e18;
+        state.pix_down = 1'b1;
+        state.copy_held = 1'b1;
+        // a transfer started less than two ring cycles earlier cannot have been committed yet
+        if (state.last_start > at - 2.0 * RING_PERIOD && state.last_start < state.one_from)
+          state.one_from = state.last_start;
+      end
+      LOG_RING_DOWN: begin
+        config_freeze(state, at);
+        state.ring_down = 1'b1;
+      end
+      LOG_PIX_UP: begin
+        // the pixel side has asked for its fresh copy by the release at the latest
+        state.pix_down = 1'b0;
+        if (!state.ring_down)
+          config_thaw(state, at);
+        config_start(state, at);
+        if (!state.ring_down) begin
+          state.copy_deadline = state.deadline;
+          state.copy_held = 1'b0;
+        end
+        if (at < state.one_from)
+          state.one_from = at;
+      end
+      LOG_RING_UP: begin
+        state.ring_down = 1'b0;
+        if (!state.pix_down)
+          config_thaw(state, at);
+        config_start(state, at);
+      end
+      LOG_ASKED: begin
+        if (at < state.one_from)
+          state.one_from = at;
+      end
+      default: state.one_from = 1.0e18;
+    endcase
+  endfunction
+
+  function automatic void config_log(int kind, real at);
+    int position;
+    position = config_log_time.size();
+    while (position > 0 && config_log_time[position - 1] > at)
+      position--;
+    config_log_time.insert(position, at);
+    config_log_kind.insert(position, kind);
+  endfunction
+
+  // State of the model just before the given time.
+  function automatic void config_state_at(real limit, output config_state_t state);
+    while (config_log_time.size() > 0 && config_log_time[0] < $realtime - LOG_DELAY) begin
+      config_apply(config_base, config_log_kind[0], config_log_time[0]);
+      void'(config_log_time.pop_front());
+      void'(config_log_kind.pop_front());
+    end
+    state = config_base;
+    for (int entry = 0; entry < config_log_time.size() && config_log_time[entry] < limit; entry++)
+      config_apply(state, config_log_kind[entry], config_log_time[entry]);
+  endfunction
+
+  // Once the bound of the fresh copy has passed, the pixel side holds a committed configuration. The
+  // model is read three ring cycles back so that every write before that time has been logged.
+  function automatic bit config_copy_due();
+    config_state_t state;
+    real back;
+    back = $realtime - 3.0 * RING_PERIOD;
+    if (back <= pix_reset_end)
+      return 1'b0;
+    config_state_at(back, state);
+    return !state.pix_down && !state.ring_down && !state.copy_held && back > state.copy_deadline + pix_period;
   endfunction
 
   // REGISTER MODEL
@@ -762,8 +925,10 @@ module dnr_tb;
       model_control = value & CONTROL_MASK;
     if (index >= REG_EPS0_Y && index <= REG_EPS1_C)
       model_eps[index - REG_EPS0_Y] = value;
-    if (index >= REG_CONTROL && index <= REG_EPS1_C)
-      config_event(cycle, taken_time);
+    if (index >= REG_CONTROL && index <= REG_EPS1_C) begin
+      config_event_cycle = cycle;
+      config_log(LOG_WRITE, taken_time);
+    end
     if (index == REG_SENSOR_CTRL) begin
       model_sensor_ctrl = value;
       sensor_write_cycle.push_back(cycle);
@@ -794,6 +959,7 @@ module dnr_tb;
 
   function automatic void check_status_read(logic [15:0] value, longint cycle, real taken_time, real left_time);
     longint age;
+    config_state_t state;
     if (value[15:2] != '0)
       fail($sformatf("STATUS reads %h with unspecified bits set", value));
     if (!status_read_ok(0, {15'd0, value[0]}, taken_time, left_time))
@@ -802,18 +968,30 @@ module dnr_tb;
       status_busy_seen = 1'b1;
 
     // Two synchronizers lie between the write and any commit, so the first two reads after it must
-    // read one. A read taken at the 16th edge may still miss the transfer's end.
+    // read one. A read taken at the 16th edge after a start may still miss the transfer's end.
+    config_state_at(taken_time, state);
     age = cycle - config_event_cycle;
     if (age >= 1 && age <= 2 && !value[1])
       fail($sformatf("STATUS bit 1 is clear %0d ring cycles after a configuration write or ring reset", age));
-    if (value[1] && config_clear_read)
-      fail("STATUS bit 1 reads one again with no configuration write or ring reset since it read zero");
-    if (value[1] && taken_time > config_deadline + 0.5 * RING_PERIOD && config_bound_holds())
-      fail($sformatf("STATUS bit 1 is still set %0d ring cycles after the last configuration write or ring reset (%0d since the first of a back-to-back run)",
-                     age, longint'((taken_time - config_chain_start) / RING_PERIOD + 0.5)));
+    if (taken_time > state.one_from)
+      status_one_reads++;
+    if (!state.pix_down && !state.ring_down && taken_time > state.deadline + 0.05)
+      status_zero_reads++;
+    if (!value[1] && taken_time > state.one_from)
+      fail($sformatf("STATUS bit 1 reads zero %.1f ns after a transfer start that the pixel side cannot have committed yet",
+                     taken_time - state.one_from));
+    if (value[1] && config_zero_time > state.last_mark)
+      fail("STATUS bit 1 reads one again with no write, reset or fresh copy request since it read zero");
+    // The pixel side asks for its fresh copy at some time between the assertion and the release of its
+    // reset, and no commit can follow before the release, so a one after a zero fixes that time.
+    if (value[1] && state.pix_down && config_zero_time > state.last_start)
+      config_log(LOG_ASKED, taken_time);
+    if (value[1] && !state.pix_down && !state.ring_down && taken_time > state.deadline + 0.05)
+      fail($sformatf("STATUS bit 1 is still set %0d ring cycles after the last transfer start, beyond its bound of %0d",
+                     longint'((taken_time - state.last_start) / RING_PERIOD), longint'((state.deadline - state.last_start) / RING_PERIOD)));
     if (!value[1]) begin
-      config_clear_read = 1'b1;
-      if (pix_reset_end < config_event_time && !pix_in_reset)
+      config_zero_time = taken_time;
+      if (!pix_in_reset && taken_time > pix_reset_end)
         committed = 1'b1;
     end
   endfunction
@@ -892,6 +1070,7 @@ module dnr_tb;
         ring_reset_start = $realtime;
         ring_reset_end = 1.0e18;
         model_defaults();
+        config_log(LOG_RING_DOWN, $realtime - RING_PERIOD);
       end
       ring_in_reset = 1'b1;
       ring_armed = 1'b1;
@@ -907,7 +1086,8 @@ module dnr_tb;
     end else begin
       if (ring_in_reset) begin
         ring_reset_end = $realtime;
-        config_event(ring_cycle - 1, $realtime - RING_PERIOD);
+        config_event_cycle = ring_cycle - 1;
+        config_log(LOG_RING_UP, $realtime - RING_PERIOD);
       end
       ring_in_reset = 1'b0;
       if (ring_armed) begin
@@ -1080,6 +1260,15 @@ module dnr_tb;
     ring_read(REG_DROPPED, value);
   endtask
 
+  // A STATUS read in every ring cycle. The ring monitor holds each one to the transfer model.
+  task automatic watch_status(input int cycles);
+    repeat (cycles) begin
+      ring_queue_frame.push_back({KIND_READ, NODE_ID, REG_STATUS, 16'(random_word())});
+      ring_queue_seq.push_back(-1);
+      @(negedge ring_clk);
+    end
+  endtask
+
   // RESETS
 
   task automatic pulse_resets(input bit pixel, input bit ring, input real pixel_low, input real ring_low);
@@ -1181,6 +1370,7 @@ module dnr_tb;
     power_up(1'b0);
     out_gap_percent = 10;
     out_burst_percent = 1;
+    row_zero_pause = 1'b1;
     run_cases('{"narrow", "odd", "pass"}, 10);
     check_counters();
   endtask
@@ -1334,7 +1524,10 @@ module dnr_tb;
             quiet_since = pix_cycle;
           end
         end
-        reset_kind(0, 1.0);
+        fork
+          watch_status(30);
+          reset_kind(0, 1.0);
+        join
       end
     join
     out_hold = 1'b0;
@@ -1472,7 +1665,10 @@ module dnr_tb;
           ring_issue({KIND_WRITE, NODE_ID, 8'(REG_EPS0_Y + channel), case_eps[written_case][channel]}, seq[channel]);
         wait (ring_last_taken_seq == seq[3]);
         #((real'(step) * 1.07 + 0.5 * random_fraction()) * RING_PERIOD);
-        reset_kind(kind, 1.0);
+        fork
+          watch_status(30);
+          reset_kind(kind, 1.0);
+        join
         for (int channel = 0; channel < 4; channel++)
           ring_result(seq[channel], answer, answered);
         wait_config();
@@ -1612,6 +1808,7 @@ module dnr_tb;
       default: watchdog_us = 400.0;
     endcase
     model_defaults();
+    config_init();
     push_status();
     settings_read = 1'b1;
 
@@ -1631,6 +1828,8 @@ module dnr_tb;
 
     $display("stripes %0d, pixels checked %0d, ring frames %0d answered and %0d dropped, pixel resets %0d, ring resets %0d",
              stripes_done, pixels_checked, ring_frames, ring_dropped, pix_resets, ring_resets);
+    $display("STATUS bit 1 held to one in %0d reads after a pixel reset and to zero in %0d reads past a bound, %0d fresh copies idle at their bound",
+             status_one_reads, status_zero_reads, copies_due);
     $display("BENCH PASS");
     $finish;
   end
