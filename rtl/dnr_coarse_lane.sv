@@ -17,16 +17,26 @@ module dnr_coarse_lane (
   output logic [11:0]  result_tag
 );
 
-  // A window loaded in cycle t is in the products stage in cycles t+1..t+8, in the
-  // dividers in t+9..t+16 and in the offset stage in t+17..t+24. Its result is
-  // valid in t+25. Loads are at least eight cycles apart, so every stage is free
-  // when the next window reaches it.
-  localparam int LAST_AGE = 25;
+  // A window's steps happen at fixed ages, the number of cycles since its
+  // load, except the two offset products:
+  //   1..4    den and cov of luma, then of chroma, through the shared MAC
+  //   4..7    luma divisor and numerator, then the same for chroma
+  //   6..14   seven quotient digits per channel
+  //   14, 15  offset product of luma and chroma ready for the MAC
+  //   27      result
+  // Loads are at least eight cycles apart, and every unit except the MAC
+  // serves one window for at most eight cycles. Ages 0 to 3 of a window own
+  // the MAC, and an offset product takes the next free cycle, luma first. For
+  // any load gaps of eight or more, that loads the luma product by age 18 and
+  // the chroma one by age 19, keeps two products of one channel at least
+  // eight cycles apart (a division by N takes five) and never has two of one
+  // channel waiting. The last offset division ends at age 26.
+  localparam int LAST_AGE = 27;
 
   // CLOCK GATE
-  logic                gclk;
-  logic [LAST_AGE:1]   age;      // age[k]: a window was loaded k cycles ago
-  logic                holds_work;
+  logic              gclk;
+  logic [LAST_AGE:1] age;        // age[k]: a window was loaded k cycles ago
+  logic              holds_work;
 
   assign holds_work = load || (|age);
 
@@ -45,216 +55,311 @@ module dnr_coarse_lane (
     end
   end
 
-  // PASS-ALONG FIELDS
-  logic [29:0] centre0;
-  logic [29:0] centre1;
-  logic [29:0] centre2;
-  logic [11:0] tag0;
-  logic [11:0] tag1;
-  logic [11:0] tag2;
+  assign result_valid = age[LAST_AGE];
+
+  // WINDOW
+  // The sums are read until age 3. SI and SP move on with centre and tag at
+  // ages 8, 16 and 24 for the offset products.
+  logic [24:0] sip_luma;
+  logic [24:0] sii_chroma;
+  logic [24:0] sip_chroma;
+  logic [101:0] pass1;       // {centre, tag, SI and SP of luma, SI and SP of chroma}
+  logic [101:0] pass2;
+  logic [101:0] pass3;
+  logic [41:0]  pass4;
 
   always_ff @(posedge gclk) begin
     if (load) begin
-      centre0 <= centre;
-      tag0    <= tag;
+      sip_luma   <= sums[104:80];
+      sii_chroma <= sums[64:40];
+      sip_chroma <= sums[24:0];
+      pass1      <= {centre, tag, sums[159:145], sums[119:105], sums[79:65], sums[39:25]};
     end
     if (age[8]) begin
-      centre1 <= centre0;
-      tag1    <= tag0;
+      pass2 <= pass1;
     end
     if (age[16]) begin
-      centre2 <= centre1;
-      tag2    <= tag1;
+      pass3 <= pass2;
     end
     if (age[24]) begin
-      result_centre <= centre2;
-      result_tag    <= tag2;
+      pass4 <= pass3[101:60];
     end
   end
 
-  assign result_valid = age[LAST_AGE];
+  assign {result_centre, result_tag} = pass4;
+
+  logic [14:0] sp_luma;
+  logic [14:0] si_chroma;
+  logic [14:0] sp_chroma;
+
+  assign {sp_luma, si_chroma, sp_chroma} = pass1[44:0];
+
+  // MAC SCHEDULE
+  // The operands of an operation are registered the cycle before it issues.
+  // den and cov of a window load at ages 0 to 3, the first set straight from
+  // the input. An offset product loads in another cycle once its slope is
+  // known. Its SI and SP are in pass2 up to age 16, then in pass3, and a
+  // chroma product at age 15 takes the slope before it is registered.
+  localparam logic [1:0] MODE_LUMA   = 2'd0;
+  localparam logic [1:0] MODE_CHROMA = 2'd1;
+  localparam logic [1:0] MODE_OFFSET = 2'd2;
+
+  logic        front_slot;
+  logic        offset_waiting [2];   // index 1 luma, 0 chroma
+  logic        offset_load [2];
+  logic [2:0]  offset_issue [2];     // offset_issue[c][k]: loaded k+1 cycles ago
+  logic        offset_early;
+  logic [59:0] offset_operands;
+  logic [13:0] slope [2];            // a of the window whose offset waits
+  logic [13:0] slope_chroma_now;     // chroma a in the cycle it is formed
+
+  assign front_slot     = load || age[1] || age[2] || age[3];
+  assign offset_load[1] = !front_slot && offset_waiting[1];
+  assign offset_load[0] = !front_slot && !offset_waiting[1] && offset_waiting[0];
+  assign offset_early   = age[14] || age[15] || age[16];
+  assign offset_operands = offset_early ? pass2[59:0] : pass3[59:0];
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      offset_waiting[1] <= 1'b0;
+      offset_waiting[0] <= 1'b0;
+      offset_issue[1]   <= '0;
+      offset_issue[0]   <= '0;
+    end else begin
+      if (age[13]) begin
+        offset_waiting[1] <= 1'b1;
+      end else if (offset_load[1]) begin
+        offset_waiting[1] <= 1'b0;
+      end
+      if (age[14]) begin
+        offset_waiting[0] <= 1'b1;
+      end else if (offset_load[0]) begin
+        offset_waiting[0] <= 1'b0;
+      end
+      offset_issue[1] <= {offset_issue[1][1:0], offset_load[1]};
+      offset_issue[0] <= {offset_issue[0][1:0], offset_load[0]};
+    end
+  end
+
+  // den = N*SII + N*N*eps - SI*SI, cov = N*SIP - SI*SP, and the offset
+  // numerator SP*2048 + N*128 + N*2^23 - a*SI. The offset carries N * 2^23 to
+  // keep it positive, which comes back out as 2^15 after the division.
+  localparam logic [28:0] OFFSET_BIAS_LUMA   = 29'(25 * 128 + 25 * (1 << 23));
+  localparam logic [28:0] OFFSET_BIAS_CHROMA = 29'(15 * 128 + 15 * (1 << 23));
+
+  logic [14:0] mac_multiplicand;
+  logic [15:0] mac_multiplier;     // signed
+  logic [24:0] mac_addend;
+  logic [28:0] mac_constant;
+  logic [1:0]  mac_mode;
+  logic [28:0] mac_result;
+
+  always_ff @(posedge gclk) begin
+    if (load) begin
+      mac_multiplicand <= sums[159:145];
+      mac_multiplier   <= {1'b0, sums[159:145]};
+      mac_addend       <= sums[144:120];
+      mac_constant     <= 29'(eps_term_y);
+      mac_mode         <= MODE_LUMA;
+    end else if (age[1]) begin
+      mac_multiplier <= {1'b0, sp_luma};
+      mac_addend     <= sip_luma;
+      mac_constant   <= '0;
+    end else if (age[2]) begin
+      mac_multiplicand <= si_chroma;
+      mac_multiplier   <= {1'b0, si_chroma};
+      mac_addend       <= sii_chroma;
+      mac_constant     <= 29'(eps_term_c);
+      mac_mode         <= MODE_CHROMA;
+    end else if (age[3]) begin
+      mac_multiplier <= {1'b0, sp_chroma};
+      mac_addend     <= sip_chroma;
+      mac_constant   <= '0;
+    end else if (offset_load[1]) begin
+      mac_multiplicand <= offset_operands[59:45];
+      mac_multiplier   <= {{2{slope[1][13]}}, slope[1]};
+      mac_addend       <= {3'd0, offset_operands[44:30], 7'd0};
+      mac_constant     <= OFFSET_BIAS_LUMA;
+      mac_mode         <= MODE_OFFSET;
+    end else if (offset_load[0]) begin
+      mac_multiplicand <= offset_operands[29:15];
+      mac_multiplier   <= age[15] ? {{2{slope_chroma_now[13]}}, slope_chroma_now} : {{2{slope[0][13]}}, slope[0]};
+      mac_addend       <= {3'd0, offset_operands[14:0], 7'd0};
+      mac_constant     <= OFFSET_BIAS_CHROMA;
+      mac_mode         <= MODE_OFFSET;
+    end
+  end
+
+  // SHARED MAC
+  // Every result fits 29 bits: den and |cov| stay below 2^28 for 10-bit
+  // pixels and the offset numerator below 2^29, so the MAC works modulo 2^29.
+  localparam int WIDTH = 29;
+  localparam int ROWS  = 13;
+
+  // Sign extension of the eight Booth rows, folded into one constant.
+  localparam logic [WIDTH-1:0] SIGN_CONSTANT = WIDTH'(-(64'd21845 << 16));
+
+  // Booth rows: digit i of the multiplier is -2 b[2i+1] + b[2i] + b[2i-1]. The
+  // product is subtracted, so each row carries the negated digit times the
+  // multiplicand. The +1 of a negative row goes into bit 2i of a row shared
+  // with the sign constant, whose low 16 bits are clear.
+  logic [16:0]      booth_bits;
+  logic [WIDTH-1:0] mac_rows [ROWS];
+
+  assign booth_bits = {mac_multiplier, 1'b0};
+
+  always_comb begin
+    logic [WIDTH-1:0] negate_bits;
+    negate_bits = '0;
+    for (int i = 0; i < 8; i++) begin
+      logic        one;
+      logic        two;
+      logic        negative;
+      logic [15:0] magnitude;
+      logic [15:0] value;
+      one       = booth_bits[2*i+1] ^ booth_bits[2*i];
+      two       = (booth_bits[2*i+2] && !booth_bits[2*i+1] && !booth_bits[2*i])
+               || (!booth_bits[2*i+2] && booth_bits[2*i+1] && booth_bits[2*i]);
+      negative  = !booth_bits[2*i+2];
+      magnitude = one ? {1'b0, mac_multiplicand} : (two ? {mac_multiplicand, 1'b0} : 16'd0);
+      value     = magnitude ^ {16{negative}};
+      mac_rows[i] = (WIDTH'(value) | (WIDTH'(!negative) << 16)) << (2 * i);
+      negate_bits[2*i] = negative;
+    end
+
+    // N*S is 16S + 8S + S for luma and 16S - S for chroma. The offset uses only
+    // 16S, with S = SP * 128.
+    mac_rows[8]  = SIGN_CONSTANT | negate_bits;
+    mac_rows[9]  = WIDTH'(mac_addend) << 4;
+    case (mac_mode)
+      MODE_LUMA: begin
+        mac_rows[10] = WIDTH'(mac_addend) << 3;
+        mac_rows[11] = WIDTH'(mac_addend);
+      end
+      MODE_CHROMA: begin
+        mac_rows[10] = ~WIDTH'(mac_addend);
+        mac_rows[11] = WIDTH'(1);
+      end
+      default: begin
+        mac_rows[10] = '0;
+        mac_rows[11] = '0;
+      end
+    endcase
+    mac_rows[12] = mac_constant;
+  end
+
+  function automatic logic [2*WIDTH-1:0] compress(input logic [WIDTH-1:0] inputs [ROWS]);
+    logic [WIDTH-1:0] work [ROWS];
+    int               count;
+    work  = inputs;
+    count = ROWS;
+    while (count > 2) begin
+      int next;
+      next = 0;
+      for (int i = 0; i + 2 < count; i += 3) begin
+        logic [WIDTH-1:0] x;
+        logic [WIDTH-1:0] y;
+        logic [WIDTH-1:0] z;
+        x = work[i];
+        y = work[i+1];
+        z = work[i+2];
+        work[next]   = x ^ y ^ z;
+        work[next+1] = ((x & y) | (x & z) | (y & z)) << 1;
+        next += 2;
+      end
+      for (int i = (count / 3) * 3; i < count; i++) begin
+        work[next] = work[i];
+        next++;
+      end
+      count = next;
+    end
+    return {work[1], work[0]};
+  endfunction
+
+  // Carry-save in the first cycle, carry propagation in the second.
+  logic [WIDTH-1:0] mac_partial_sum;
+  logic [WIDTH-1:0] mac_partial_carry;
+
+  always_ff @(posedge gclk) begin
+    {mac_partial_carry, mac_partial_sum} <= compress(mac_rows);
+    mac_result <= mac_partial_sum + mac_partial_carry;
+  end
+
+  // NUMERATOR
+  // den and |cov| wait one cycle in registers of their own, so luma takes its
+  // divisor at age 4 and its numerator at age 5, chroma two cycles later.
+  logic [27:0] den_held;
+  logic [27:0] magnitude;
+  logic        cov_negative;
+  logic        unused_result;
+
+  assign unused_result = ^mac_result[7:0];   // dropped by the division by 256
+
+  always_ff @(posedge gclk) begin
+    den_held     <= mac_result[27:0];
+    magnitude    <= mac_result[28] ? 28'(-mac_result) : mac_result[27:0];
+    cov_negative <= mac_result[28];
+  end
 
   // CHANNELS
-  // Channel 0 is chroma (N 15), channel 1 is luma (N 25).
   for (genvar ch = 0; ch < 2; ch++) begin : g_channel
-    localparam int N = (ch == 1) ? 25 : 15;
-    localparam logic [29:0] OFFSET_BIAS = 30'(N * 128 + N * (1 << 24));  // rounding half plus N * 2^24 to keep the dividend positive
-
-    logic [25:0] eps_term;
-    assign eps_term = (ch == 1) ? eps_term_y : eps_term_c;
-
-    // WINDOW
-    logic [14:0] si;
-    logic [24:0] sii;
-    logic [14:0] sp;
-    logic [24:0] sip;
-
-    always_ff @(posedge gclk) begin
-      if (load) begin
-        {si, sii, sp, sip} <= sums[ch*80 +: 80];
-      end
-    end
-
-    // PRODUCTS
-    // SI*SI at age 1 and SI*SP at age 2, each in two stages: four partial
-    // products of SI and a 4-bit slice, then their sum.
-    logic [15:0] factor;
-    logic [18:0] partial [4];
-    logic [29:0] product;
-    logic [29:0] n_sii_part;
-    logic [29:0] n_sip_part;
-    logic [29:0] n_sii;
-    logic [29:0] n_sip;
-    logic [29:0] variance;
-    logic [30:0] covariance;
-    logic [29:0] denominator;
-    logic        negative;
-    logic [29:0] magnitude;
-
-    // The second factor is SI at age 1 and SP at age 2.
-    always_ff @(posedge gclk) begin
-      if (load) begin
-        factor <= {1'b0, sums[ch*80 + 65 +: 15]};
-      end else if (age[1]) begin
-        factor <= {1'b0, sp};
-      end
-    end
-
-    always_ff @(posedge gclk) begin
-      if (age[1] || age[2]) begin
-        for (int k = 0; k < 4; k++) begin
-          partial[k] <= si * factor[4*k +: 4];
-        end
-      end
-      if (age[2] || age[3]) begin
-        product <= 30'(partial[0]) + {7'd0, partial[1], 4'd0} + {3'd0, partial[2], 8'd0} + {partial[3][17:0], 12'd0};
-      end
-    end
-
-    // N*SII and N*SIP in two steps of one addition each.
-    always_ff @(posedge gclk) begin
-      if (age[1]) begin
-        if (N == 25) begin
-          n_sii_part <= {2'd0, sii, 3'd0} + 30'(sii);
-          n_sip_part <= {2'd0, sip, 3'd0} + 30'(sip);
-        end else begin
-          n_sii_part <= {1'd0, sii, 4'd0};
-          n_sip_part <= {1'd0, sip, 4'd0};
-        end
-      end
-      if (age[2]) begin
-        if (N == 25) begin
-          n_sii <= n_sii_part + {1'd0, sii, 4'd0};
-          n_sip <= n_sip_part + {1'd0, sip, 4'd0};
-        end else begin
-          n_sii <= n_sii_part - 30'(sii);
-          n_sip <= n_sip_part - 30'(sip);
-        end
-      end
-    end
-
-    always_ff @(posedge gclk) begin
-      if (age[3]) begin
-        variance <= n_sii - product;
-      end
-      if (age[4]) begin
-        covariance  <= {1'b0, n_sip} - {1'b0, product};
-        denominator <= variance + 30'(eps_term);
-      end
-      if (age[5]) begin
-        negative  <= covariance[30];
-        magnitude <= covariance[30] ? 30'(-covariance) : covariance[29:0];
-      end
-    end
+    localparam int N    = (ch == 1) ? 25 : 15;
+    localparam int SKEW = (ch == 1) ? 0 : 2;
 
     // SLOPE
-    logic [1:0]  digit;
-    logic [12:0] quotient;
+    logic [13:0] quotient;
+    logic        negative;
+    logic [13:0] slope_next;
+    logic [13:0] slope_now;
+    logic [13:0] slope_out;
+    logic        unused_quotient;
 
     dnr_radix4_divider u_divider (
       .clk         (gclk),
-      .rst_n       (rst_n),
-      .start       (age[8]),
-      .numerator   (magnitude),
-      .denominator (denominator),
-      .digit       (digit),
+      .set_divisor (age[4 + SKEW]),
+      .divisor_in  (den_held),
+      .start       (age[5 + SKEW]),
+      .magnitude   (magnitude),
       .quotient    (quotient)
     );
 
-    // SLOPE TIMES SI
-    // The quotient digits arrive most significant first, so q * SI builds up
-    // alongside the division, two cycles behind it.
-    logic [14:0] si1;
-    logic [14:0] sp1;
-    logic [16:0] si_times3;
-    logic        negative1;
-    logic [25:0] accumulator;
-    logic [16:0] digit_term;
-    logic [27:0] accumulated;
+    assign unused_quotient = quotient[13];
 
     always_ff @(posedge gclk) begin
-      if (age[8]) begin
-        si1       <= si;
-        sp1       <= sp;
-        si_times3 <= 17'(si) + {1'b0, si, 1'b0};
-        negative1 <= negative;
+      if (age[5 + SKEW]) begin
+        negative <= cov_negative;
+      end
+      if (age[13 + SKEW]) begin
+        slope_now <= slope_next;
+      end
+      if (age[21 + SKEW]) begin
+        slope_out <= slope_now;
       end
     end
 
-    always_ff @(posedge gclk) begin
-      if (|age[16:10]) begin
-        case (digit)
-          2'd0:    digit_term <= '0;
-          2'd1:    digit_term <= 17'(si1);
-          2'd2:    digit_term <= {1'b0, si1, 1'b0};
-          default: digit_term <= si_times3;
-        endcase
-      end
+    assign slope_next = negative ? 14'(-{1'b0, quotient[12:0]}) : {1'b0, quotient[12:0]};
+    assign slope[ch]  = slope_now;
+
+    if (ch == 0) begin : g_chroma_now
+      assign slope_chroma_now = slope_next;
     end
-
-    assign accumulated = (age[11] ? 28'd0 : {accumulator[25:0], 2'b00}) + 28'(digit_term);
-
-    always_ff @(posedge gclk) begin
-      if (|age[16:11]) begin
-        accumulator <= accumulated[25:0];
-      end
-    end
-
-    // OFFSET
-    // The divider forces its digits when it saturates or den is zero, so the
-    // accumulated product is already q * SI.
-    logic [27:0] slope_si;
-    logic [29:0] offset_base;
-    logic [12:0] quotient2;
-    logic        negative2;
-    logic [29:0] dividend;
-    logic        unused_dividend;
-
-    always_ff @(posedge gclk) begin
-      if (age[16]) begin
-        offset_base <= {4'd0, sp1, 11'd0} + OFFSET_BIAS;
-        quotient2   <= quotient;
-        negative2   <= negative1;
-      end
-      if (age[17]) begin
-        slope_si <= accumulated;
-      end
-    end
-
-    // SP*2048 - a*SI + N*128 + N*2^24, with a = -q when cov < 0.
-    assign dividend        = offset_base + (negative2 ? 30'(slope_si) : ~30'(slope_si)) + 30'(!negative2);
-    assign unused_dividend = ^dividend[7:0];  // dropped by the division by 256
 
     // OFFSET DIVISION BY N
-    // Six radix-16 steps on floor(dividend / 256), whose remainder stays below N.
-    logic [23:0] shift_in;
+    // Radix-16 steps on floor(numerator / 256), whose remainder stays below N.
+    // The first step takes the top five bits straight from the MAC result.
+    logic        divide_first;
+    logic        divide_last;
+    logic [2:0]  divide_later;
+    logic [15:0] shift_in;
     logic [4:0]  remainder;
-    logic [12:0] offset_quotient;
     logic [8:0]  step_value;
     logic [3:0]  step_digit;
     logic [4:0]  step_remainder;
+    logic [12:0] partial;        // the first digit is 0 or 1 because b + 2^15 < 2^17
+    logic [16:0] offset_out;     // b + 2^15
 
-    assign step_value = {remainder, shift_in[23:20]};
+    assign divide_first = offset_issue[ch][2];
+    assign step_value   = divide_first ? {4'd0, mac_result[28:24]} : {remainder, shift_in[15:12]};
 
     always_comb begin
       step_digit     = '0;
@@ -268,26 +373,31 @@ module dnr_coarse_lane (
     end
 
     always_ff @(posedge gclk) begin
-      if (age[18]) begin
-        shift_in  <= {2'b00, dividend[29:8]};
-        remainder <= '0;
-      end else if (|age[23:19]) begin
-        shift_in        <= {shift_in[19:0], 4'd0};
-        remainder       <= step_remainder;
-        offset_quotient <= {offset_quotient[8:0], step_digit};
+      if (!rst_n) begin
+        divide_later <= '0;
+        divide_last  <= 1'b0;
+      end else begin
+        divide_later <= {divide_later[1:0], divide_first};
+        divide_last  <= divide_later[2];
       end
     end
-
-    // RESULT
-    logic [16:0] offset_full;
-    assign offset_full = {offset_quotient[12:0], step_digit};
 
     always_ff @(posedge gclk) begin
-      if (age[24]) begin
-        result_coef[ch*31 + 17 +: 14] <= negative2 ? 14'(-{1'b0, quotient2}) : {1'b0, quotient2};
-        result_coef[ch*31 +: 17]      <= {~offset_full[16], offset_full[15:0]};
+      shift_in  <= divide_first ? mac_result[23:8] : {shift_in[11:0], 4'd0};
+      remainder <= step_remainder;
+      if (divide_first) begin
+        partial <= 13'(step_digit);
+      end else if (|divide_later) begin
+        partial <= {partial[8:0], step_digit};
+      end
+      if (divide_last) begin
+        offset_out <= {partial, step_digit};
       end
     end
+
+    // Take the 2^15 of the bias off in 17 bits.
+    assign result_coef[ch*31 +: 31] = {slope_out, offset_out[16] ~^ offset_out[15], ~offset_out[15],
+                                       offset_out[14:0]};
   end
 
 endmodule
