@@ -45,12 +45,16 @@ module dnr_coarse #(
   logic [25:0] eps_part_c [2];
   logic [25:0] eps_term_y;
   logic [25:0] eps_term_c;
+  logic [15:0] eps_local_y;   // local copies, since the input unit's registers are far away
+  logic [15:0] eps_local_c;
 
   always_ff @(posedge clk) begin
-    eps_part_y[0] <= {1'b0, eps1_y, 9'd0} + {4'd0, eps1_y, 6'd0};
-    eps_part_y[1] <= {5'd0, eps1_y, 5'd0} + {6'd0, eps1_y, 4'd0} + 26'(eps1_y);
-    eps_part_c[0] <= {2'd0, eps1_c, 8'd0} - {5'd0, eps1_c, 5'd0};
-    eps_part_c[1] <= 26'(eps1_c);
+    eps_local_y   <= eps1_y;
+    eps_local_c   <= eps1_c;
+    eps_part_y[0] <= {1'b0, eps_local_y, 9'd0} + {4'd0, eps_local_y, 6'd0};
+    eps_part_y[1] <= {5'd0, eps_local_y, 5'd0} + {6'd0, eps_local_y, 4'd0} + 26'(eps_local_y);
+    eps_part_c[0] <= {2'd0, eps_local_c, 8'd0} - {5'd0, eps_local_c, 5'd0};
+    eps_part_c[1] <= 26'(eps_local_c);
     eps_term_y    <= eps_part_y[0] + eps_part_y[1];
     eps_term_c    <= eps_part_c[0] + eps_part_c[1];
   end
