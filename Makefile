@@ -24,7 +24,7 @@ views-check:
 	$(PYTHON) signoff/checks/sensor_views.py
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
 early: $(DNR_BUILD)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(DNR_BUILD)/global_place.odb -j 4 --out build/signoff/early
