@@ -510,5 +510,102 @@ level[ctrl[3:0]]}`` while ``ctrl[15]`` is set and zero otherwise, where
 Sizes and margins
 =================
 
-The outline is set by 52% starting utilization, counted as synthesized
-standard-cell area plus all macro area, over a 1.4:1 core.
+Size
+----
+
+The plan put the block at about 50,000 cells. The first synthesis came out
+near 140,000, and the planned size is corrected to that. The level-0 engine
+handles one window a cycle with exact arithmetic, which takes about 56,000
+cells on its own: fifteen 10x10 products and eight running sums in the
+moments, eight wide products and two 13-stage dividers in the coefficients,
+and the averaging sums and blend. Each coarse lane was 13,660 cells against
+a budget of about 4,000 (runs/01-lane-count.rst). The lane count is two,
+the smaller of the two counts that keep the workload above 1,060 Mpixel/s.
+
+================================  ==========  =====================
+Figure                            Value       Source
+================================  ==========  =====================
+Synthesized cells, two lanes      143,338     run 03, flat
+Synthesized cell area             19,391 um2  run 03
+Macro area, 21 SRAMs and sensor   23,750 um2  LEF sizes
+Core at 52% utilization           83,964 um2  derived
+================================  ==========  =====================
+
+Outline
+-------
+
+The core holds the synthesized standard-cell area plus all macro area at
+52% utilization, and is 1.4 times as wide as it is high. The flow derives
+the outline again from each synthesis until the RTL is frozen. The core
+height is rounded to a multiple of 2.16 um and the core edge stands 2.16 um
+inside the die, so that a macro flush with the north edge keeps its M4 pins
+on track (the M4 pitch is 48 nm and the row height 270 nm). The width is
+rounded to the 54 nm site. Run 03 gives a core of 339.93 x 244.08 um and a
+die of 344.25 x 248.40 um.
+
+Floorplan
+=========
+
+The floorplan follows the data flow from west to east: the level-0 input
+lines and the input logic at the west edge, the level-1 input lines and the
+coarse engine next, the level-0 coefficient lines on both sides of the
+sensor, then the level-1 coefficient lines, the band delay and the expand
+lines, with the output logic at the east edge. The scripts in ``flow/`` find
+every macro by its master and its unit's instance name and place it from the
+numbers below, which they derive again from each synthesis.
+
+Sensor
+------
+
+The sensor's centre is fixed at 38% of the die width and 58% of its height.
+Its origin is put on the 64 nm grid of M6 and M7, where its pins lie, which
+moves the centre by less than 64 nm. The keep-out is the sensor plus 6 um
+on every side, 36 x 36 um. It carries a hard
+placement blockage and routing obstructions on M1 to M5, and the rows under
+it are cut 50 nm beyond it, so that no rail of a kept row touches the
+obstruction.
+
+Columns
+-------
+
+The SRAMs stand in nine columns of 16.72 um. A column holds two 256x128 or
+up to four 256x64. The first half of a column's macros stacks up from the
+south edge and the rest down from the north edge, so every column is flush
+with both edges and leaves a corridor at mid-height. For the two-high
+columns that corridor runs from 86.16 um to 162.24 um, across the whole
+block. The sensor's keep-out fills the top of the corridor between columns
+3 and 4, and the buses from the level-0 engine to the coefficient and band
+columns pass south of it.
+
+=======  =========================  ======  ===========  ====================
+Column   Macros                     x (um)  Orientation  Pins face
+=======  =========================  ======  ===========  ====================
+1        level-0 input lines, 4     2.16    MY           input channel
+2        level-1 input lines, 3     45.61   MY           coarse channel
+3        level-0 coefficients, 2    89.06   MY           sensor channel
+4        level-0 coefficients, 2    155.79  R0           sensor channel
+5        level-1 coefficients, 2    172.51  MY           level-1 channel
+6        level-1 coefficients, 2    217.85  R0           level-1 channel
+7        band delay, 2              234.57  MY           output channel
+8        band delay, 2              279.91  R0           output channel
+9        expand lines, 2            325.37  R0           recombine channel
+=======  =========================  ======  ===========  ====================
+
+The positions are those of run 03. Columns 4 and 5, and 6 and 7, stand back
+to back. The level-0 coefficient
+columns stand 7 um from the keep-out, so the dividers south of the sensor and
+the averaging beside it lie between their lines. The space west of column 3
+is shared equally by the input and coarse channels, and the space east of
+column 4 by the level-1, output and recombine channels. Column 9 is flush
+with the east edge and takes what is left. Every macro is flush with a core
+edge or at least 14 um from it.
+
+Pins
+----
+
+Each interface's pins are on its edge, on M4 (west and east) and M5 (north
+and south), and none stands over a macro that is flush with that edge. The
+pixel input with pix_clk and pix_rst_n enters at the west edge through the
+corridor of column 1, and the pixel output leaves at the east edge through
+the corridor of column 9. The register ring with ring_clk and ring_rst_n is on
+the north edge, and the scan and test ports are on the south edge.
