@@ -29,21 +29,23 @@ First review
      - medium
      - Cr reduces with (1, 3, 3, 1)/8 over 2m-3 to 2m+3 and expands with 3/4
        and 1/4.
-     - model test of the ramp; bench run ``filters`` (ramp case)
-     - open
+     - model test ``test_ramp_reduces_to_level0_value_at_even_column``; bench run ``filters`` (ramp case), both passing at commit 37eb788
+     - closed
    * - R2
      - Two lanes at nine cycles a window give 1.056 Gpixel/s, below 1.06.
      - medium
      - The lane's 8-cycle interval includes load and unload.
-     - bench run ``workload`` (mpix_per_s); lane interval assertion
-     - open
+     - bench run ``workload``: 1111.0 Mpixel/s at two lanes; assertion in
+       ``dnr_coarse_lane`` on the 8-cycle interval, seen to fail when the
+       interval is cut to six
+     - closed
    * - R3
      - Clock-gated registers miss a synchronous reset: eps survives a ring
        reset, a gated lane keeps a stale result through a pixel reset.
      - high
      - Every clock gate is held open while its domain's reset is asserted.
-     - bench runs ``reset_ring`` and ``reset_pix``
-     - open
+     - bench runs ``reset_ring`` and ``reset_pix``, passing
+     - closed
    * - R4
      - ``in_ready`` still high at the first edge of a pixel reset, so the
        DMA counts a pixel that the block clears.
@@ -51,16 +53,16 @@ First review
      - Replaced by S3 below: ports are gated by the clocked synchronized
        reset, the reset aborts the stripe and the DMA restarts it with
        ``in_sof``.
-     - bench run ``reset_async``
-     - open
+     - bench run ``reset_async``, passing
+     - closed
    * - R5
      - Configuration out of step after a reset of one domain alone (toggle
        crossing loses the edge).
      - medium
      - Four-phase level handshake. A destination leaving reset pulls a
        fresh copy and the pixel side takes no ``in_sof`` until it has one.
-     - bench runs ``reset_pix`` and ``reset_ring``
-     - open
+     - bench runs ``reset_pix`` and ``reset_ring``, passing
+     - closed
    * - R6
      - The locked SRAM power was counted twice.
      - medium
@@ -73,19 +75,22 @@ First review
      - medium
      - None in the limits, since synthesis settings alone move the count
        by half. The 50,000-cell target is held by our own counts.
-     - per-stage cell counts in ``runs/``
-     - open
+     - cell counts in runs 01, 03 and 04; the planned size is corrected to
+       about 131,000 in the specification
+     - closed
    * - R8
      - The sensor's fast view promised an output hold that nobody gives.
      - medium
      - Fast view 0 ns, ``reading`` captured on the falling edge.
-     - sensor view check; hold on the sensor paths at FF
+     - sensor view check (passes); hold on the sensor paths at FF is not
+       run yet
      - open
    * - R9
      - Crossing data had no delay bound.
      - medium
      - One period of the receiving clock on every crossing.
-     - constraints; sign-off ``constrained`` and ``crossings``
+     - constraints; ``signoff --early`` (constrained, exceptions) passes;
+       sign-off ``crossings`` needs the final netlist
      - open
    * - R10
      - IR fails with point sources and the full SRAM load.
@@ -100,14 +105,16 @@ First review
      - medium
      - A lane holds the whole coefficient datapath. Hold buffers are
        counted after the clock tree.
-     - synthesis at two and three lanes; hold buffer count
+     - synthesis at two and three lanes (run 01); the hold buffer count
+       waits for the clock tree
      - open
    * - R12
      - The floorplan sketch did not fit the 204 um core height.
      - medium
      - Columns hold at most two 256x128 or four 256x64.
-     - floorplan check; placed layout picture
-     - open
+     - floorplan check (passes on the placed database); layout picture in
+       ``runs/``
+     - closed
    * - R13
      - Sensor pins above M7 would break the layer rule.
      - low
@@ -136,9 +143,9 @@ Second review
      - The band delay holds Q0, and R = reduce(Q0) is written beside the
        odd rows. The output is ``Q0 + expand(Q1 - R)``. Pass-through stays
        exact, and the 21 macros suffice.
-     - model test of the flat-field case; bench run ``filters`` (noise
-       case, 400 to 404)
-     - open
+     - model test ``test_single_bright_pixel_on_flat_field``; bench run ``filters`` (noise
+       case, 400 to 404), both passing
+     - closed
    * - S2
      - A pixel reset of minimum length loses the configuration request,
        because the request toggles back before the ring side samples it,
@@ -147,15 +154,16 @@ Second review
      - The request is a level held until a copy is committed, and the pixel
        reset's minimum length covers three ring periods, so no request is
        lost.
-     - bench run ``reset_min``
-     - open
+     - bench run ``reset_min``, passing
+     - closed
    * - S3
      - ``in_ready`` and ``out_valid`` fall asynchronously with the reset pin
        into neighbours that are still clocked.
      - medium
      - Reset assertion is synchronized too. The ports are gated by the
        clocked reset and timed as ordinary port paths.
-     - bench run ``reset_async``; sign-off timing of the port paths
+     - bench run ``reset_async`` (passes); sign-off timing of the port
+       paths waits for the routed layout
      - open
    * - S4
      - Level-1 chroma reached 22 level-0 columns against 16 of overlap, so
@@ -163,20 +171,20 @@ Second review
      - medium
      - The level-1 chroma window is three samples wide (N = 15), which
        brings the reach to 14 columns.
-     - model reach test
-     - open
+     - model test ``test_input_change_reaches_at_most_14_columns``, passing
+     - closed
    * - S5
      - After a ring reset alone following an even number of writes, the
        filter keeps the old eps while reads return the defaults.
      - medium
      - The ring side sends its defaults as a new transfer on leaving reset.
-     - bench run ``reset_ring`` with an even number of updates
-     - open
+     - bench run ``reset_ring`` with an even number of updates, passing
+     - closed
    * - S6
      - The flags were called frame flags, so a DMA may mark only the first
        and last stripe of a frame and the block joins stripes.
      - medium
      - The interface specification states that ``in_sof`` and ``in_eof``
        (and ``out_sof``, ``out_eof``) mark every stripe.
-     - bench run ``shapes`` (stripes back to back)
-     - open
+     - bench run ``shapes`` (stripes back to back), passing
+     - closed

@@ -400,4 +400,20 @@ module dnr_coarse_lane (
                                        offset_out[14:0]};
   end
 
+  // CHECKS
+  // A lane takes at most one window in any eight cycles.
+  logic [2:0] since_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      since_load <= 3'd7;
+    end else if (load) begin
+      since_load <= 3'd0;
+    end else if (since_load != 3'd7) begin
+      since_load <= since_load + 3'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) load |-> since_load == 3'd7);
+
 endmodule
