@@ -29,9 +29,9 @@ module dnr_l0_average (
 );
 
   // Stage 1 registers the token, stages 2 and 3 are the line window, stage 4
-  // picks the five rows, stages 5 to 8 form the window sums, stages 9 to 12
-  // blend. The outputs are the stage 12 registers.
-  localparam int LAST = 12;
+  // picks the five rows, stages 5 to 9 form the window sums, stages 10 to 14
+  // blend. The outputs are the stage 14 registers.
+  localparam int LAST = 14;
 
   // Every value from the vertical sums on is split at bit 11, and its high
   // part runs one stage behind its low part with the carry handed over in a
@@ -199,14 +199,14 @@ module dnr_l0_average (
   logic            first       [1:LAST-1];
   logic            tail        [1:LAST-1];
   logic [19:0]     centre      [1:LAST-1];
-  logic            mirror      [1:5];
-  logic [1:0]      mirror_pick [1:5];
+  logic            mirror      [1:6];
+  logic [1:0]      mirror_pick [1:6];
   logic [4:0][4:0] source      [1:3];
-  logic [1:0]      restart     [1:5];   // bit 0 luma, bit 1 chroma
-  logic [1:0]      double      [1:6];
+  logic [1:0]      restart     [1:6];   // bit 0 luma, bit 1 chroma
+  logic [1:0]      double      [1:7];
   logic [1:0]      difference  [1:6];
   logic [1:0][4:0] leave       [1:6];
-  logic            bypass      [9:LAST-1];
+  logic            bypass      [10:LAST-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -237,27 +237,27 @@ module dnr_l0_average (
     difference[1][1] <= chroma_difference;
     leave[1][0]      <= {2'b00, luma_leave};
     leave[1][1]      <= chroma_leave;
-    bypass[9]        <= bypass0;
+    bypass[10]       <= bypass0;
     for (int s = 2; s < LAST; s++) begin
       emit[s]   <= emit[s-1];
       first[s]  <= first[s-1];
       tail[s]   <= tail[s-1];
       centre[s] <= centre[s-1];
     end
-    for (int s = 2; s <= 5; s++) begin
+    for (int s = 2; s <= 6; s++) begin
       mirror[s]      <= mirror[s-1];
       mirror_pick[s] <= mirror_pick[s-1];
       restart[s]     <= restart[s-1];
+      difference[s]  <= difference[s-1];
+      leave[s]       <= leave[s-1];
     end
     for (int s = 2; s <= 3; s++) begin
       source[s] <= source[s-1];
     end
-    for (int s = 2; s <= 6; s++) begin
-      double[s]     <= double[s-1];
-      difference[s] <= difference[s-1];
-      leave[s]      <= leave[s-1];
+    for (int s = 2; s <= 7; s++) begin
+      double[s] <= double[s-1];
     end
-    for (int s = 10; s < LAST; s++) begin
+    for (int s = 11; s < LAST; s++) begin
       bypass[s] <= bypass[s-1];
     end
   end
@@ -320,14 +320,18 @@ module dnr_l0_average (
     localparam int ENTER  = CHROMA ? 0 : 2;
     localparam int WINDOW = CHROMA ? 1 : 0;
 
-    // STAGE 4: FIVE ROWS IN CARRY-SAVE FORM
+    // STAGE 4: FIVE ROWS
+    // STAGE 5: FIVE ROWS IN CARRY-SAVE FORM
+    // The taps are registered straight out of the line window, whose half-word
+    // select drives every stored bit, before the carry-save tree.
     logic [4:0][29:0] rows;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [59:0]      row_pair4;         // bits above TOTAL in each half are dropped
+    logic [59:0]      row_pair5;         // bits above TOTAL in each half are dropped
     /* verilator lint_on UNUSEDSIGNAL */
 
     for (genvar d = 0; d < 5; d++) begin : g_tap
       logic [BITS-1:0] tap;
+      logic [BITS-1:0] tap4;
 
       always_comb begin
         tap = source[3][d][4] ? window_live[FIELD +: BITS] : '0;
@@ -336,36 +340,40 @@ module dnr_l0_average (
         end
       end
 
-      assign rows[d] = 30'($signed(tap));
+      always_ff @(posedge clk) begin
+        tap4 <= tap;
+      end
+
+      assign rows[d] = 30'($signed(tap4));
     end
 
     always_ff @(posedge clk) begin
-      row_pair4 <= compress12({210'd0, rows});
+      row_pair5 <= compress12({210'd0, rows});
     end
 
-    // STAGE 5: VERTICAL SUM AND HISTORY, LOW PART
-    // STAGE 6: VERTICAL SUM AND HISTORY, HIGH PART
+    // STAGE 6: VERTICAL SUM AND HISTORY, LOW PART
+    // STAGE 7: VERTICAL SUM AND HISTORY, HIGH PART
     // Entry k of a history holds the column k tokens back, entry 0 the newest.
     logic [LOW:0]    column_low_carry;
     logic [LOW-1:0]  history_low [DEPTH];
     logic [LOW-1:0]  mirrored_low;
-    logic [HIGH-1:0] sum_high5;
-    logic [HIGH-1:0] carry_high5;
-    logic            carry5;
+    logic [HIGH-1:0] sum_high6;
+    logic [HIGH-1:0] carry_high6;
+    logic            carry6;
     logic [HIGH-1:0] column_high;
     logic [HIGH-1:0] history_high [DEPTH];
     logic [HIGH-1:0] mirrored_high;
 
-    assign column_low_carry = {1'b0, row_pair4[LOW-1:0]} + {1'b0, row_pair4[30 +: LOW]};
+    assign column_low_carry = {1'b0, row_pair5[LOW-1:0]} + {1'b0, row_pair5[30 +: LOW]};
 
     always_comb begin
-      case (mirror_pick[4])
+      case (mirror_pick[5])
         2'd0:    mirrored_low = history_low[1];
         2'd1:    mirrored_low = history_low[3];
         2'd2:    mirrored_low = history_low[5];
         default: mirrored_low = history_low[7];
       endcase
-      case (mirror_pick[5])
+      case (mirror_pick[6])
         2'd0:    mirrored_high = history_high[1];
         2'd1:    mirrored_high = history_high[3];
         2'd2:    mirrored_high = history_high[5];
@@ -374,88 +382,96 @@ module dnr_l0_average (
     end
 
     always_ff @(posedge clk) begin
-      if (valid[4]) begin
-        history_low[0] <= mirror[4] ? mirrored_low : column_low_carry[LOW-1:0];
+      if (valid[5]) begin
+        history_low[0] <= mirror[5] ? mirrored_low : column_low_carry[LOW-1:0];
         for (int k = 1; k < DEPTH; k++) begin
           history_low[k] <= history_low[k-1];
         end
       end
-      sum_high5   <= row_pair4[LOW +: HIGH];
-      carry_high5 <= row_pair4[30+LOW +: HIGH];
-      carry5      <= column_low_carry[LOW];
+      sum_high6   <= row_pair5[LOW +: HIGH];
+      carry_high6 <= row_pair5[30+LOW +: HIGH];
+      carry6      <= column_low_carry[LOW];
     end
 
-    assign column_high = sum_high5 + carry_high5 + HIGH'(carry5);
+    assign column_high = sum_high6 + carry_high6 + HIGH'(carry6);
 
     always_ff @(posedge clk) begin
-      if (valid[5]) begin
-        history_high[0] <= mirror[5] ? mirrored_high : column_high;
+      if (valid[6]) begin
+        history_high[0] <= mirror[6] ? mirrored_high : column_high;
         for (int k = 1; k < DEPTH; k++) begin
           history_high[k] <= history_high[k-1];
         end
       end
     end
 
-    // STAGE 6: STEP, LOW PART
-    // STAGE 7: STEP, HIGH PART; RUNNING SUM, LOW PART
-    // STAGE 8: RUNNING SUM, HIGH PART
+    // STAGE 7: STEP, LOW PART
+    // STAGE 8: STEP, HIGH PART; RUNNING SUM, LOW PART
+    // STAGE 9: RUNNING SUM, HIGH PART
     // A step is entering + other + carry, with other = ~leaving (difference),
     // entering (double) or zero (single).
     logic [LOW-1:0]  leave_low;
     logic [HIGH-1:0] leave_high;
+    logic [LOW-1:0]  leave_low6;
+    logic [HIGH-1:0] leave_high7;
     logic [LOW-1:0]  other_low;
     logic [HIGH-1:0] other_high;
     logic [LOW:0]    step_low_carry;
-    logic [LOW-1:0]  step_low6;
-    logic            step_carry6;
-    logic            keep6;
-    logic [HIGH-1:0] step_high7;
+    logic [LOW-1:0]  step_low7;
+    logic            step_carry7;
     logic            keep7;
-    logic            carry7;
+    logic [HIGH-1:0] step_high8;
+    logic            keep8;
+    logic            carry8;
     logic [LOW-1:0]  sum_low;
-    logic [LOW-1:0]  sum_low8;
+    logic [LOW-1:0]  sum_low9;
     logic [HIGH-1:0] sum_high;
 
+    // The leaving column is picked one stage early from the entry below it,
+    // because the history shifts before the step reads it. A token that did
+    // not shift the history has a zero step anyway.
     always_comb begin
       leave_low  = '0;
       leave_high = '0;
       for (int k = 0; k < 5; k++) begin
         if (!CHROMA && k < 3) begin
-          leave_low  |= leave[5][0][k] ? history_low[2*k+3] : '0;
-          leave_high |= leave[6][0][k] ? history_high[2*k+3] : '0;
+          leave_low  |= leave[5][0][k] ? history_low[2*k+2] : '0;
+          leave_high |= leave[6][0][k] ? history_high[2*k+2] : '0;
         end
         if (CHROMA) begin
-          leave_low  |= leave[5][1][k] ? history_low[2*k+2] : '0;
-          leave_high |= leave[6][1][k] ? history_high[2*k+2] : '0;
+          leave_low  |= leave[5][1][k] ? history_low[2*k+1] : '0;
+          leave_high |= leave[6][1][k] ? history_high[2*k+1] : '0;
         end
       end
     end
 
-    assign other_low  = (difference[5][WINDOW] ? ~leave_low : '0)
-                      | (double[5][WINDOW] ? history_low[ENTER] : '0);
-    assign other_high = (difference[6][WINDOW] ? ~leave_high : '0)
-                      | (double[6][WINDOW] ? history_high[ENTER] : '0);
+    always_ff @(posedge clk) begin
+      leave_low6  <= difference[5][WINDOW] ? ~leave_low : '0;
+      leave_high7 <= difference[6][WINDOW] ? ~leave_high : '0;
+    end
+
+    assign other_low  = leave_low6 | (double[6][WINDOW] ? history_low[ENTER] : '0);
+    assign other_high = leave_high7 | (double[7][WINDOW] ? history_high[ENTER] : '0);
 
     assign step_low_carry = {1'b0, history_low[ENTER]} + {1'b0, other_low}
-                          + (LOW+1)'(difference[5][WINDOW]);
+                          + (LOW+1)'(difference[6][WINDOW]);
 
     // Steps of empty cycles are zero and keep the sums, so that the loops
     // need no enable.
     always_ff @(posedge clk) begin
-      step_low6   <= valid[5] ? step_low_carry[LOW-1:0] : '0;
-      step_carry6 <= valid[5] && step_low_carry[LOW];
-      keep6       <= !restart[5][WINDOW] || !valid[5];
+      step_low7   <= valid[6] ? step_low_carry[LOW-1:0] : '0;
+      step_carry7 <= valid[6] && step_low_carry[LOW];
+      keep7       <= !restart[6][WINDOW] || !valid[6];
     end
 
     always_ff @(posedge clk) begin
-      step_high7 <= valid[6] ? history_high[ENTER] + other_high + HIGH'(step_carry6) : '0;
-      keep7      <= keep6;
+      step_high8 <= valid[7] ? history_high[ENTER] + other_high + HIGH'(step_carry7) : '0;
+      keep8      <= keep7;
     end
 
     if (!CHROMA) begin : g_luma
       always_ff @(posedge clk) begin
-        {carry7, sum_low} <= {1'b0, keep6 ? sum_low : '0} + {1'b0, step_low6};
-        sum_high          <= (keep7 ? sum_high : '0) + step_high7 + HIGH'(carry7);
+        {carry8, sum_low} <= {1'b0, keep7 ? sum_low : '0} + {1'b0, step_low7};
+        sum_high          <= (keep8 ? sum_high : '0) + step_high8 + HIGH'(carry8);
       end
     end else begin : g_chroma
       logic [LOW-1:0]  sum_low_last;
@@ -464,26 +480,26 @@ module dnr_l0_average (
       logic [HIGH-1:0] base_high;
 
       // An empty cycle keeps the current sum instead of swapping.
-      assign base_low  = !valid[6] ? sum_low : keep6 ? sum_low_last : '0;
-      assign base_high = !valid[7] ? sum_high : keep7 ? sum_high_last : '0;
+      assign base_low  = !valid[7] ? sum_low : keep7 ? sum_low_last : '0;
+      assign base_high = !valid[8] ? sum_high : keep8 ? sum_high_last : '0;
 
       always_ff @(posedge clk) begin
-        {carry7, sum_low} <= {1'b0, base_low} + {1'b0, step_low6};
-        sum_high          <= base_high + step_high7 + HIGH'(carry7);
-        if (valid[6]) begin
+        {carry8, sum_low} <= {1'b0, base_low} + {1'b0, step_low7};
+        sum_high          <= base_high + step_high8 + HIGH'(carry8);
+        if (valid[7]) begin
           sum_low_last <= sum_low;
         end
-        if (valid[7]) begin
+        if (valid[8]) begin
           sum_high_last <= sum_high;
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      sum_low8 <= sum_low;
+      sum_low9 <= sum_low;
     end
 
-    assign window_total[ch] = 21'($signed({sum_high, sum_low8}));
+    assign window_total[ch] = 21'($signed({sum_high, sum_low9}));
   end
 
   // BLEND
@@ -498,11 +514,11 @@ module dnr_l0_average (
 
     assign slope_sum  = window_total[2*ch][18:0];
     assign offset_sum = window_total[2*ch+1];
-    assign guide      = centre[8][19:10];
+    assign guide      = centre[9][19:10];
 
-    // STAGE 9: SA*I + SB*256 + 25600 IN CARRY-SAVE FORM
+    // STAGE 10: SA*I + SB*256 + 25600 IN CARRY-SAVE FORM
     logic [11:0][29:0] blend_rows;
-    logic [59:0]       blend_pair9;
+    logic [59:0]       blend_pair10;
 
     for (genvar i = 0; i < 10; i++) begin : g_row
       assign blend_rows[i] = guide[i] ? 30'($signed(slope_sum)) << i : '0;
@@ -511,56 +527,71 @@ module dnr_l0_average (
     assign blend_rows[11] = 30'd25600;
 
     always_ff @(posedge clk) begin
-      blend_pair9 <= compress12(blend_rows);
+      blend_pair10 <= compress12(blend_rows);
     end
 
-    // STAGE 10: SHIFT
+    // STAGE 11: SUM, LOW HALF
+    // STAGE 12: SUM, HIGH HALF, AND SHIFT
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [29:0] blend;                   // the shift drops bits 10:0
+    logic [15:0] blend_low;               // bits 10:0 only feed the carry
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [18:0] scaled10;
+    logic        blend_carry11;
+    logic [3:0]  blend_low11;
+    logic [14:0] blend_sum11;
+    logic [14:0] blend_sum_carry11;
+    logic [14:0] blend_high;
+    logic [18:0] scaled12;
 
-    assign blend = blend_pair9[29:0] + blend_pair9[59:30];
+    assign blend_low = {1'b0, blend_pair10[14:0]} + {1'b0, blend_pair10[44:30]};
 
     always_ff @(posedge clk) begin
-      scaled10 <= blend[29:11];
+      blend_carry11     <= blend_low[15];
+      blend_low11       <= blend_low[14:11];
+      blend_sum11       <= blend_pair10[29:15];
+      blend_sum_carry11 <= blend_pair10[59:45];
     end
 
-    // STAGE 11: DIVISION BY 25 AND CLAMP LIMITS
+    assign blend_high = blend_sum11 + blend_sum_carry11 + 15'(blend_carry11);
+
+    always_ff @(posedge clk) begin
+      scaled12 <= {blend_high, blend_low11};
+    end
+
+    // STAGE 13: DIVISION BY 25 AND CLAMP LIMITS
     // floor(m / 25) = floor(m * 5243 / 2^17) for 0 <= m < 25600, with
     // 5243 = 2^12 + 2^10 + 2^7 - 2^2 - 1; below zero Q is 0 and from 25600 on 1023.
     logic [11:0][29:0] reciprocal_rows;
-    logic [59:0]       reciprocal_pair11;
-    logic              below11;
-    logic              above11;
+    logic [59:0]       reciprocal_pair13;
+    logic              below13;
+    logic              above13;
 
-    assign reciprocal_rows[0] = 30'(scaled10[14:0]) << 12;
-    assign reciprocal_rows[1] = 30'(scaled10[14:0]) << 10;
-    assign reciprocal_rows[2] = 30'(scaled10[14:0]) << 7;
-    assign reciprocal_rows[3] = ~(30'(scaled10[14:0]) << 2);
-    assign reciprocal_rows[4] = ~30'(scaled10[14:0]);
+    assign reciprocal_rows[0] = 30'(scaled12[14:0]) << 12;
+    assign reciprocal_rows[1] = 30'(scaled12[14:0]) << 10;
+    assign reciprocal_rows[2] = 30'(scaled12[14:0]) << 7;
+    assign reciprocal_rows[3] = ~(30'(scaled12[14:0]) << 2);
+    assign reciprocal_rows[4] = ~30'(scaled12[14:0]);
     assign reciprocal_rows[5] = 30'd2;
     for (genvar i = 6; i < 12; i++) begin : g_reciprocal_empty
       assign reciprocal_rows[i] = '0;
     end
 
     always_ff @(posedge clk) begin
-      reciprocal_pair11 <= compress12(reciprocal_rows);
-      below11           <= scaled10[18];
-      above11           <= !scaled10[18] && (scaled10[17:0] >= 18'd25600);
+      reciprocal_pair13 <= compress12(reciprocal_rows);
+      below13           <= scaled12[18];
+      above13           <= !scaled12[18] && (scaled12[17:0] >= 18'd25600);
     end
 
-    // STAGE 12: QUOTIENT AND CLAMP
+    // STAGE 14: QUOTIENT AND CLAMP
     /* verilator lint_off UNUSEDSIGNAL */
     logic [29:0] product;                 // bits 26:17 are the quotient
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign product = reciprocal_pair11[29:0] + reciprocal_pair11[59:30];
+    assign product = reciprocal_pair13[29:0] + reciprocal_pair13[59:30];
 
     always_comb begin
-      if (below11) begin
+      if (below13) begin
         filtered[ch] = '0;
-      end else if (above11) begin
+      end else if (above13) begin
         filtered[ch] = 10'd1023;
       end else begin
         filtered[ch] = product[26:17];

@@ -31,10 +31,10 @@ module dnr_l0_coef (
   output logic [29:0]  co_centre
 );
 
-  // Stage 1 forms the products in carry-save form, stages 2 to 4 den and
-  // |cov|, stages 5 to 17 the quotient, stage 18 the slope, stages 19 to 24
-  // the offset. The outputs are the stage 24 registers.
-  localparam int LAST     = 24;
+  // Stage 1 forms the products in carry-save form, stages 2 to 5 den and
+  // |cov|, stages 6 to 18 the quotient, stage 19 the slope, stages 20 to 25
+  // the offset. The outputs are the stage 25 registers.
+  localparam int LAST     = 25;
   localparam int QUOTIENT = 13;
 
   // b = rnd(n, 6400) = floor(floor((n + 3200) / 256) / 25). A bias of
@@ -147,16 +147,16 @@ module dnr_l0_coef (
     assign eps        = (ch == 0) ? eps0_y   : eps0_c;
 
     // SUM DELAY
-    logic [14:0] si [1:18];
-    logic [14:0] sp [1:19];
+    logic [14:0] si [1:19];
+    logic [14:0] sp [1:20];
 
     always_ff @(posedge clk) begin
       si[1] <= window_si;
       sp[1] <= window_sp;
-      for (int s = 2; s <= 18; s++) begin
+      for (int s = 2; s <= 19; s++) begin
         si[s] <= si[s-1];
       end
-      for (int s = 2; s <= 19; s++) begin
+      for (int s = 2; s <= 20; s++) begin
         sp[s] <= sp[s-1];
       end
     end
@@ -234,39 +234,70 @@ module dnr_l0_coef (
       covariance_pair2  <= compress16(covariance_rows);
     end
 
-    // STAGE 3: DENOMINATOR AND COVARIANCE
-    // STAGE 4: MAGNITUDE
-    logic [27:0] denominator3;
-    logic [28:0] covariance3;
+    // STAGE 3: DENOMINATOR AND COVARIANCE, LOW HALF
+    // STAGE 4: DENOMINATOR AND COVARIANCE, HIGH HALF
+    // STAGE 5: MAGNITUDE
+    // The sums are split at bit 14 with the carry registered in between.
+    logic [14:0] denominator_low;
+    logic [14:0] covariance_low;
+    logic [13:0] denominator_low3;
+    logic        denominator_carry3;
+    logic [13:0] denominator_sum3;
+    logic [13:0] denominator_sum_carry3;
+    logic [13:0] covariance_low3;
+    logic        covariance_carry3;
+    logic [14:0] covariance_sum3;
+    logic [14:0] covariance_sum_carry3;
     logic [27:0] denominator4;
-    logic [27:0] magnitude4;
-    logic        negative [4:19];
-    logic        zero     [4:17];
+    logic [28:0] covariance4;
+    logic [27:0] denominator5;
+    logic [27:0] magnitude5;
+    logic        negative [5:20];
+    logic        zero     [5:18];
+
+    assign denominator_low = {1'b0, denominator_pair2[13:0]} + {1'b0, denominator_pair2[57:44]};
+    assign covariance_low  = {1'b0, covariance_pair2[13:0]} + {1'b0, covariance_pair2[57:44]};
 
     always_ff @(posedge clk) begin
-      denominator3 <= denominator_pair2[27:0] + denominator_pair2[71:44];
-      covariance3  <= covariance_pair2[28:0] + covariance_pair2[72:44];
-      denominator4 <= denominator3;
-      magnitude4   <= covariance3[28] ? 28'(-covariance3) : covariance3[27:0];
-      negative[4]  <= covariance3[28];
-      zero[4]      <= (denominator3 == 28'd0);
-      for (int s = 5; s <= 19; s++) begin
+      denominator_low3       <= denominator_low[13:0];
+      denominator_carry3     <= denominator_low[14];
+      denominator_sum3       <= denominator_pair2[27:14];
+      denominator_sum_carry3 <= denominator_pair2[71:58];
+      covariance_low3        <= covariance_low[13:0];
+      covariance_carry3      <= covariance_low[14];
+      covariance_sum3        <= covariance_pair2[28:14];
+      covariance_sum_carry3  <= covariance_pair2[72:58];
+    end
+
+    always_ff @(posedge clk) begin
+      denominator4[13:0]  <= denominator_low3;
+      denominator4[27:14] <= denominator_sum3 + denominator_sum_carry3 + 14'(denominator_carry3);
+      covariance4[13:0]   <= covariance_low3;
+      covariance4[28:14]  <= covariance_sum3 + covariance_sum_carry3 + 15'(covariance_carry3);
+    end
+
+    always_ff @(posedge clk) begin
+      denominator5 <= denominator4;
+      magnitude5   <= covariance4[28] ? 28'(-covariance4) : covariance4[27:0];
+      negative[5]  <= covariance4[28];
+      zero[5]      <= (denominator4 == 28'd0);
+      for (int s = 6; s <= 20; s++) begin
         negative[s] <= negative[s-1];
       end
-      for (int s = 5; s <= 17; s++) begin
+      for (int s = 6; s <= 18; s++) begin
         zero[s] <= zero[s-1];
       end
     end
 
-    // STAGES 5 TO 17: QUOTIENT
+    // STAGES 6 TO 18: QUOTIENT
     // The slope saturates when |cov| >= 4 * den, which is exactly when the
     // quotient would need a fourteenth bit.
-    logic                saturate [5:17];
-    logic [QUOTIENT-1:0] quotient17;
+    logic                saturate [6:18];
+    logic [QUOTIENT-1:0] quotient18;
 
     always_ff @(posedge clk) begin
-      saturate[5] <= ({2'b00, magnitude4} >= {denominator4, 2'b00});
-      for (int s = 6; s <= 17; s++) begin
+      saturate[6] <= ({2'b00, magnitude5} >= {denominator5, 2'b00});
+      for (int s = 7; s <= 18; s++) begin
         saturate[s] <= saturate[s-1];
       end
     end
@@ -277,133 +308,135 @@ module dnr_l0_coef (
       .FRACTION (11)
     ) u_divider (
       .clk          (clk),
-      .in_dividend  (magnitude4),
-      .in_divisor   (denominator4),
-      .out_quotient (quotient17)
+      .in_dividend  (magnitude5),
+      .in_divisor   (denominator5),
+      .out_quotient (quotient18)
     );
 
-    // STAGE 18: SLOPE
+    // STAGE 19: SLOPE
     logic [12:0] slope_size;
-    logic [12:0] slope_size18;
-    logic [13:0] slope [18:LAST];
+    logic [12:0] slope_size19;
+    logic [13:0] slope [19:LAST];
 
     always_comb begin
-      if (zero[17]) begin
+      if (zero[18]) begin
         slope_size = '0;
-      end else if (saturate[17]) begin
+      end else if (saturate[18]) begin
         slope_size = 13'd8191;
       end else begin
-        slope_size = quotient17;
+        slope_size = quotient18;
       end
     end
 
     always_ff @(posedge clk) begin
-      slope_size18 <= slope_size;
-      slope[18]    <= negative[17] ? -{1'b0, slope_size} : {1'b0, slope_size};
-      for (int s = 19; s <= LAST; s++) begin
+      slope_size19 <= slope_size;
+      slope[19]    <= negative[18] ? -{1'b0, slope_size} : {1'b0, slope_size};
+      for (int s = 20; s <= LAST; s++) begin
         slope[s] <= slope[s-1];
       end
     end
 
-    // STAGE 19: |a| * SI
+    // STAGE 20: |a| * SI
     logic [15:0][43:0] slope_rows;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [87:0]       slope_pair19;      // total below 2^28
+    logic [87:0]       slope_pair20;      // total below 2^28
     /* verilator lint_on UNUSEDSIGNAL */
 
     for (genvar i = 0; i < 16; i++) begin : g_slope_row
       if (i < 13) begin : g_used
-        assign slope_rows[i] = slope_size18[i] ? 44'(si[18]) << i : '0;
+        assign slope_rows[i] = slope_size19[i] ? 44'(si[19]) << i : '0;
       end else begin : g_empty
         assign slope_rows[i] = '0;
       end
     end
 
     always_ff @(posedge clk) begin
-      slope_pair19 <= compress16(slope_rows);
+      slope_pair20 <= compress16(slope_rows);
     end
 
-    // STAGE 20: SP*2048 - a*SI, BIASED, IN CARRY-SAVE FORM
+    // STAGE 21: SP*2048 - a*SI, BIASED, IN CARRY-SAVE FORM
     // A positive slope subtracts |a|*SI, whose carry-save pair s, c is negated
     // as ~s + ~c + 2.
     logic [43:0]       invert;
     logic [15:0][43:0] biased_rows;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [87:0]       biased_pair20;      // total below 2^30
+    logic [87:0]       biased_pair21;      // total below 2^30
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign invert         = negative[19] ? 44'd0 : '1;
-    assign biased_rows[0] = 44'(sp[19]) << 11;
+    assign invert         = negative[20] ? 44'd0 : '1;
+    assign biased_rows[0] = 44'(sp[20]) << 11;
     assign biased_rows[1] = 44'(OFFSET_BIAS);
-    assign biased_rows[2] = slope_pair19[43:0] ^ invert;
-    assign biased_rows[3] = slope_pair19[87:44] ^ invert;
-    assign biased_rows[4] = negative[19] ? 44'd0 : 44'd2;
+    assign biased_rows[2] = slope_pair20[43:0] ^ invert;
+    assign biased_rows[3] = slope_pair20[87:44] ^ invert;
+    assign biased_rows[4] = negative[20] ? 44'd0 : 44'd2;
     for (genvar i = 5; i < 16; i++) begin : g_biased_empty
       assign biased_rows[i] = '0;
     end
 
     always_ff @(posedge clk) begin
-      biased_pair20 <= compress16(biased_rows);
+      biased_pair21 <= compress16(biased_rows);
     end
 
-    // STAGE 21: SHIFT
+    // STAGE 22: SHIFT
     /* verilator lint_off UNUSEDSIGNAL */
     logic [29:0] biased;                  // the shift drops bits 7:0
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [21:0] scaled21;
+    logic [21:0] scaled22;
 
-    assign biased = biased_pair20[29:0] + biased_pair20[73:44];
+    assign biased = biased_pair21[29:0] + biased_pair21[73:44];
 
     always_ff @(posedge clk) begin
-      scaled21 <= biased[29:8];
+      scaled22 <= biased[29:8];
     end
 
-    // STAGE 22: DIVISION BY 25
+    // STAGE 23: DIVISION BY 25
     // floor(x / 25) = floor(x * 2684355 / 2^26) for every x below 2^22.
     // 2684355 = 2^21 + 2^19 + 2^16 - 2^11 - 2^9 - 2^6 + 2^2 - 1, and each
     // negative term is ~(x << k) + 1, so the rows carry a constant 4.
     logic [15:0][43:0] reciprocal_rows;
-    logic [87:0]       reciprocal_pair22;
+    logic [87:0]       reciprocal_pair23;
 
-    assign reciprocal_rows[0] = 44'(scaled21) << 21;
-    assign reciprocal_rows[1] = 44'(scaled21) << 19;
-    assign reciprocal_rows[2] = 44'(scaled21) << 16;
-    assign reciprocal_rows[3] = ~(44'(scaled21) << 11);
-    assign reciprocal_rows[4] = ~(44'(scaled21) << 9);
-    assign reciprocal_rows[5] = ~(44'(scaled21) << 6);
-    assign reciprocal_rows[6] = 44'(scaled21) << 2;
-    assign reciprocal_rows[7] = ~44'(scaled21);
+    assign reciprocal_rows[0] = 44'(scaled22) << 21;
+    assign reciprocal_rows[1] = 44'(scaled22) << 19;
+    assign reciprocal_rows[2] = 44'(scaled22) << 16;
+    assign reciprocal_rows[3] = ~(44'(scaled22) << 11);
+    assign reciprocal_rows[4] = ~(44'(scaled22) << 9);
+    assign reciprocal_rows[5] = ~(44'(scaled22) << 6);
+    assign reciprocal_rows[6] = 44'(scaled22) << 2;
+    assign reciprocal_rows[7] = ~44'(scaled22);
     assign reciprocal_rows[8] = 44'd4;
     for (genvar i = 9; i < 16; i++) begin : g_reciprocal_empty
       assign reciprocal_rows[i] = '0;
     end
 
     always_ff @(posedge clk) begin
-      reciprocal_pair22 <= compress16(reciprocal_rows);
+      reciprocal_pair23 <= compress16(reciprocal_rows);
     end
 
-    // STAGES 23 AND 24: OFFSET
-    // The 44-bit sum is split at bit 22 and its carry registered in between.
+    // STAGES 24 AND 25: OFFSET
+    // The 44-bit sum is split at bit 22. Stage 24 forms the low carry and the
+    // high sum for both values of it, and stage 25 picks one.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [22:0] low_sum;                 // only the carry is used
     logic [21:0] high_sum;                // bits 4 to 20 are the quotient
+    logic [21:0] high_sum_plus;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic        low_carry23;
-    logic [21:0] high_sum23;
-    logic [21:0] high_carry23;
+    logic        low_carry24;
+    logic [16:0] offset24;
+    logic [16:0] offset_plus24;
 
-    assign low_sum = {1'b0, reciprocal_pair22[21:0]} + {1'b0, reciprocal_pair22[65:44]};
+    assign low_sum       = {1'b0, reciprocal_pair23[21:0]} + {1'b0, reciprocal_pair23[65:44]};
+    assign high_sum      = reciprocal_pair23[43:22] + reciprocal_pair23[87:66];
+    assign high_sum_plus = reciprocal_pair23[43:22] + reciprocal_pair23[87:66] + 22'd1;
 
     always_ff @(posedge clk) begin
-      low_carry23  <= low_sum[22];
-      high_sum23   <= reciprocal_pair22[43:22];
-      high_carry23 <= reciprocal_pair22[87:66];
+      low_carry24   <= low_sum[22];
+      offset24      <= {~high_sum[20], high_sum[19:4]};
+      offset_plus24 <= {~high_sum_plus[20], high_sum_plus[19:4]};
     end
 
-    assign high_sum = high_sum23 + high_carry23 + 22'(low_carry23);
-
     always_ff @(posedge clk) begin
-      channel_offset[ch] <= {~high_sum[20], high_sum[19:4]};
+      channel_offset[ch] <= low_carry24 ? offset_plus24 : offset24;
     end
 
     assign channel_slope[ch] = slope[LAST];

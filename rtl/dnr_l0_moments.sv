@@ -162,8 +162,8 @@ module dnr_l0_moments (
   logic [29:0]     centre      [1:5];
   logic [1:0]      restart     [1:3];   // bit 0 luma, bit 1 chroma
   logic [1:0]      double      [1:4];
-  logic [1:0]      difference  [1:4];
-  logic [1:0][4:0] leave       [1:4];
+  logic [1:0]      difference  [1:3];
+  logic [1:0][4:0] leave       [1:3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -205,11 +205,11 @@ module dnr_l0_moments (
       mirror[s]      <= mirror[s-1];
       mirror_pick[s] <= mirror_pick[s-1];
       restart[s]     <= restart[s-1];
+      difference[s]  <= difference[s-1];
+      leave[s]       <= leave[s-1];
     end
     for (int s = 2; s <= 4; s++) begin
-      double[s]     <= double[s-1];
-      difference[s] <= difference[s-1];
-      leave[s]      <= leave[s-1];
+      double[s] <= double[s-1];
     end
   end
 
@@ -375,6 +375,8 @@ module dnr_l0_moments (
       if (USED) begin : g_sum
         logic [LOW-1:0]  leave_low;
         logic [HIGH-1:0] leave_high;
+        logic [LOW-1:0]  leave_low3;
+        logic [HIGH-1:0] leave_high4;
         logic [LOW-1:0]  other_low;
         logic [HIGH-1:0] other_high;
         logic [LOW:0]    step_low_carry;
@@ -388,25 +390,31 @@ module dnr_l0_moments (
         logic [LOW-1:0]  sum_low6;
         logic [HIGH-1:0] sum_high;
 
+        // The leaving column is picked one stage early from the entry below
+        // it, because the history shifts before the step reads it. A token
+        // that did not shift the history has a zero step anyway.
         always_comb begin
           leave_low  = '0;
           leave_high = '0;
           for (int k = 0; k < 5; k++) begin
             if (window == 0 && k < 3) begin
-              leave_low  |= leave[3][0][k] ? history_low[2*k+3] : '0;
-              leave_high |= leave[4][0][k] ? history_high[2*k+3] : '0;
+              leave_low  |= leave[2][0][k] ? history_low[2*k+2] : '0;
+              leave_high |= leave[3][0][k] ? history_high[2*k+2] : '0;
             end
             if (window == 1) begin
-              leave_low  |= leave[3][1][k] ? history_low[2*k+2] : '0;
-              leave_high |= leave[4][1][k] ? history_high[2*k+2] : '0;
+              leave_low  |= leave[2][1][k] ? history_low[2*k+1] : '0;
+              leave_high |= leave[3][1][k] ? history_high[2*k+1] : '0;
             end
           end
         end
 
-        assign other_low  = (difference[3][window] ? ~leave_low : '0)
-                          | (double[3][window] ? history_low[ENTER] : '0);
-        assign other_high = (difference[4][window] ? ~leave_high : '0)
-                          | (double[4][window] ? history_high[ENTER] : '0);
+        always_ff @(posedge clk) begin
+          leave_low3  <= difference[2][window] ? ~leave_low : '0;
+          leave_high4 <= difference[3][window] ? ~leave_high : '0;
+        end
+
+        assign other_low  = leave_low3 | (double[3][window] ? history_low[ENTER] : '0);
+        assign other_high = leave_high4 | (double[4][window] ? history_high[ENTER] : '0);
 
         assign step_low_carry = {1'b0, history_low[ENTER]} + {1'b0, other_low}
                               + (LOW+1)'(difference[3][window]);

@@ -101,21 +101,43 @@ module dnr_l1_average (
     .out_live      (line_live)
   );
 
-  // Control fields wait for the line window.
-  logic        wait_valid [1:2];
-  logic [7:0]  wait_col   [1:2];
-  logic        wait_last  [1:2];
-  logic [2:0]  wait_kind  [1:2];
-  logic [1:0]  wait_slot  [1:2];
-  logic [29:0] wait_centre [1:2];
+  // The line window's half-word select drives every stored bit, so its output
+  // is registered before the weighting and the first adds.
+  logic          capture_valid;
+  logic [247:0]  capture_stored;
+  logic [61:0]   capture_live;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wait_valid[1] <= 1'b0;
-      wait_valid[2] <= 1'b0;
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= line_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_stored <= line_stored;
+    capture_live   <= line_live;
+  end
+
+  // Control fields wait for the line window and the capture register.
+  logic        wait_valid [1:3];
+  logic [7:0]  wait_col   [1:3];
+  logic        wait_last  [1:3];
+  logic [2:0]  wait_kind  [1:3];
+  logic [1:0]  wait_slot  [1:3];
+  logic [29:0] wait_centre [1:3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 1; s <= 3; s++) begin
+        wait_valid[s] <= 1'b0;
+      end
     end else begin
       wait_valid[1] <= in_valid;
-      wait_valid[2] <= wait_valid[1];
+      for (int s = 2; s <= 3; s++) begin
+        wait_valid[s] <= wait_valid[s-1];
+      end
     end
   end
 
@@ -125,11 +147,13 @@ module dnr_l1_average (
     wait_kind[1]   <= in_kind;
     wait_slot[1]   <= row_slot;
     wait_centre[1] <= in_centre;
-    wait_col[2]    <= wait_col[1];
-    wait_last[2]   <= wait_last[1];
-    wait_kind[2]   <= wait_kind[1];
-    wait_slot[2]   <= wait_slot[1];
-    wait_centre[2] <= wait_centre[1];
+    for (int s = 2; s <= 3; s++) begin
+      wait_col[s]    <= wait_col[s-1];
+      wait_last[s]   <= wait_last[s-1];
+      wait_kind[s]   <= wait_kind[s-1];
+      wait_slot[s]   <= wait_slot[s-1];
+      wait_centre[s] <= wait_centre[s-1];
+    end
   end
 
   // VERTICAL SUMS
@@ -139,7 +163,7 @@ module dnr_l1_average (
   // weights are formed at the input and wait beside the line window.
   logic [1:0] relative_weight [4];
   logic [1:0] source_weight   [5];     // slots 0..3, then the live row
-  logic [1:0] wait_weight     [1:2][5];
+  logic [1:0] wait_weight     [1:3][5];
 
   always_comb begin
     case (in_kind)
@@ -172,6 +196,7 @@ module dnr_l1_average (
   always_ff @(posedge clk) begin
     wait_weight[1] <= source_weight;
     wait_weight[2] <= wait_weight[1];
+    wait_weight[3] <= wait_weight[2];
   end
 
   function automatic logic [19:0] weighted(input logic [16:0] value, input logic [1:0] weight);
@@ -200,21 +225,21 @@ module dnr_l1_average (
     logic [19:0] term [5][4];
     logic [61:0] source;
     for (int s = 0; s < 5; s++) begin
-      source     = (s == 4) ? line_live : line_stored[s*62 +: 62];
-      term[s][3] = weighted({{3{source[61]}}, source[61:48]}, wait_weight[2][s]);
-      term[s][2] = weighted(source[47:31], wait_weight[2][s]);
-      term[s][1] = weighted({{3{source[30]}}, source[30:17]}, wait_weight[2][s]);
-      term[s][0] = weighted(source[16:0], wait_weight[2][s]);
+      source     = (s == 4) ? capture_live : capture_stored[s*62 +: 62];
+      term[s][3] = weighted({{3{source[61]}}, source[61:48]}, wait_weight[3][s]);
+      term[s][2] = weighted(source[47:31], wait_weight[3][s]);
+      term[s][1] = weighted({{3{source[30]}}, source[30:17]}, wait_weight[3][s]);
+      term[s][0] = weighted(source[16:0], wait_weight[3][s]);
     end
     for (int f = 0; f < 4; f++) begin
       part_sum[0][f] <= term[0][f] + term[1][f];
       part_sum[1][f] <= term[2][f] + term[3][f];
       part_sum[2][f] <= term[4][f];
     end
-    part_col    <= wait_col[2];
-    part_last   <= wait_last[2];
-    part_slot   <= wait_slot[2];
-    part_centre <= wait_centre[2];
+    part_col    <= wait_col[3];
+    part_last   <= wait_last[3];
+    part_slot   <= wait_slot[3];
+    part_centre <= wait_centre[3];
   end
 
   logic [VW-1:0] column_sum;
@@ -244,8 +269,8 @@ module dnr_l1_average (
       column_valid  <= 1'b0;
       column_output <= 1'b0;
     end else begin
-      part_valid    <= wait_valid[2] && line_valid;
-      part_output   <= wait_kind[2] >= KIND_TOP0;
+      part_valid    <= wait_valid[3] && capture_valid;
+      part_output   <= wait_kind[3] >= KIND_TOP0;
       column_valid  <= part_valid;
       column_output <= part_output;
     end
