@@ -18,9 +18,8 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # TIMING REPAIR
-# Setup at the slow corner, on the worst fifth of the failing endpoints, so
-# that the run stays short while the RTL is still being pipelined.
-repair_timing -setup -repair_tns 20
+# Setup at the slow corner, on every failing endpoint.
+repair_timing -setup -repair_tns 100
 
 # DETAILED PLACEMENT
 detailed_placement
