@@ -101,8 +101,29 @@ small_eps      64 x 16   0        0x0001 each                     Random image w
                                                                   levels
 reset_default  32 x 16   0        0x0100 each                     Random image, run after a ring reset
 reset_written  32 x 16   0        0x0800, 0x0020, 0x0002, 0x1000  Same image with written eps values
+flat_patch     96 x 40   0        0 each                          Camera image with two patches of flat
+                                                                  guide, where every level-1 window has
+                                                                  den = 0 and Q1 sits on a rounding tie
+eps_bits0      96 x 24   0        0x001F, 0x0FE0, 0xF000, 0x001F  Camera image with eps bits 4:0, 11:5 and
+                                                                  15:12 rotated over the registers
+eps_bits1      96 x 24   0        0x0FE0, 0xF000, 0x001F, 0x0FE0  Same image, next rotation
+eps_bits2      96 x 24   0        0xF000, 0x001F, 0x0FE0, 0xF000  Same image, last rotation
 =============  ========  =======  ==============================  ===========================================
 
 No case saturates a at level 0 with a 0/1023 guide, because a two-valued
 guide bounds the slope at 1 (a = 2048). The small_eps case covers level-0
 saturation instead.
+
+A slope on a window with den = 0 cancels in the blend, because the centre
+guide sample equals the window's mean, and it shows only through the
+rounding of b. In flat_patch the level-1 guide is 192 or 704 inside a patch,
+and small periodic bumps in Y and C give every level-1 luma window inside a
+patch an SP of 11 mod 25 and every chroma window one of 7 mod 15. Every b
+there is then 4 mod 8, so Q1 is an exact tie that rounds up. A slope of 8191
+in place of 0 moves b by three quarters of a code and Q1 down by one. In the
+model, that slope on every other level-1 window of one channel moves 159 to
+349 output pixels of the case.
+
+The three eps_bits cases set every bit of every eps register in a value
+small enough for that bit to matter. In the model, clearing any one of those
+bits moves at least 19 output pixels of its case.

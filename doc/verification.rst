@@ -114,16 +114,22 @@ Run                              What it checks                                 
                                  configured while the stripe before it drains. No
                                  pixel is offered in the cycle after row 0's
                                  ``in_eol``.
-``+test=filters +seed=4``        ramp, bypass0, bypass1, noise, extremes and          Algorithm, review R1
-                                 small_eps with their own registers. The noise
-                                 pixel (row 8, column 32) must come out at Y 400 to
-                                 404.
+``+test=filters +seed=4``        ramp, bypass0, bypass1, noise, extremes,             Algorithm, review R1
+                                 small_eps, flat_patch and eps_bits0 to eps_bits2,
+                                 each with its own registers. The noise pixel (row
+                                 8, column 32) must come out at Y 400 to 404.
 ``+test=ring +seed=5``           Reset values, three rounds of writes to every        Registers, Register ring,
-                                 register, unused indices, back-to-back traffic for   Sensor
+                                 register, unused indices, back-to-back traffic for   Sensor, Configuration
                                  this node and others, readout of all 16 sensor
                                  levels, a SENSOR_CTRL write followed by reads one,
                                  two and three edges later, and STATUS bit 1 read
-                                 right after a write.
+                                 right after a write. With bit 1 clear, writes to
+                                 ID, STATUS, STRIPES, DROPPED, the sensor
+                                 registers and unused indices, a write to CONTROL
+                                 for another node, answers carrying this node's id
+                                 and a read of CONTROL are each followed by STATUS
+                                 reads one, two and three edges later, which must
+                                 find bit 1 clear.
 ``+test=reset_pix +seed=6``      Pixel reset alone mid-stripe during ring traffic,    Resets, review R3 and R5
                                  with the next ``in_sof`` waiting from the first
                                  cycle after the release. R3: the input stopped by
@@ -174,6 +180,66 @@ A single run can be built and started by hand from the repository root::
     build/bench/obj/bench +test=reset_ring +seed=7 +period_ns=0.8417
 
 ``+cases=DIR`` reads the cases from another folder.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic and
+counts those that some run catches::
+
+    signoff run signoff/dnr.toml --only lock,design,bench,coverage,mutants -j 6
+
+Four cases and one ring sequence answer mutants that the runs once let
+through:
+
+- flat_patch holds level-1 windows with den = 0 whose Q1 sits on a rounding
+  tie, so a divider that returns a slope other than 0 there changes the
+  output (Reference model, section Bench cases). Without the tie the wrong
+  slope cancels in the blend.
+- eps_bits0 to eps_bits2 set every bit of every eps register in a value
+  where that bit moves the output, which a lost bit on the way to den
+  shows.
+- The ring run's writes to registers other than CONTROL and EPS must leave
+  STATUS bit 1 clear, which a transfer started by a write to ID would not.
+
+With these, the run gives 26 of 30 caught over all modules (86.7%, at least
+85% needed) and 17 of 20 in control logic (85%, at least 70%). The
+survivors change no output that a stimulus within the interface
+specification can reach, so they stay:
+
+============================================  ===============================================
+Mutant                                        Why no run catches it
+============================================  ===============================================
+``dnr_input``: bit 9 of the held first        The inverted register output feeds back through
+pixel of row 1 inverted at the register       the hold multiplexer, so the bit toggles in
+                                              every cycle without a new pixel. The held pixel
+                                              is always used 16 cycles after it is taken,
+                                              because row 1 never waits for room, and it is
+                                              read back unchanged. The same bit inverted only
+                                              where the pixel is used fails every run that
+                                              offers a pixel in the cycle after row 0's
+                                              ``in_eol``.
+``dnr_l1_lines``: the even pixel also         An odd column writes its pair before the extra
+captured at odd columns                       capture, and the next even column overwrites it.
+``dnr_line_window``: slot 1 of the level-0    The extra reads return the same word to the odd
+coefficient lines read whenever not written   column of a pair, or fall in gap and flush
+                                              cycles whose stored data the averaging does not
+                                              use.
+``dnr_coarse_lane``: Booth row 7 of the MAC   The multipliers are 15-bit unsigned sums, whose
+always negative                               row 7 is negative already, or sign-extended
+                                              slopes, whose row-7 digit is 0. A negated zero
+                                              row with its +1 is 0 modulo 2^29.
+``dnr_coarse_lane``: chroma offset issue      The offset divider runs on stale data in the
+stages reset to ones                          first three cycles of the next window, and that
+                                              window's own division overwrites the result
+                                              before it leaves.
+``sram_256x128``: capture gate not forced     The capture register has no reset, and its data
+open in reset                                 is used only two cycles after a read.
+``cdc_handshake``: status staging copy        The held set does not change between the take
+loaded in every cycle                         and the commit, because the source starts the
+                                              next transfer only after it sees ``ack`` fall.
+                                              A source reset in between voids the commit.
+============================================  ===============================================
 
 What the bench does not check
 -----------------------------

@@ -93,9 +93,58 @@ def faint_guide_image(rng, height, width):
     return planes
 
 
+# Level-1 excess of luma over its base, one period of 5 x 5 samples, sum 11
+FLAT_LUMA_TILE = np.array([
+    [1, 0, 1, 0, 1],
+    [0, 1, 0, 0, 1],
+    [1, 0, 0, 1, 0],
+    [0, 0, 1, 0, 1],
+    [1, 1, 0, 0, 0],
+])
+
+# Level-1 excess of Cb, 5 rows by the three Cb columns of a 6-column period, sum 7
+FLAT_CB_TILE = np.array([
+    [1, 0, 1],
+    [0, 1, 0],
+    [1, 0, 0],
+    [0, 1, 1],
+    [1, 0, 0],
+])
+
+
+def flat_patch_image(rng, height, width):
+    # Two patches of flat guide in a camera image. With eps1 = 0 every level-1
+    # window inside a patch has den = 0, and a wrong slope there cancels in the
+    # blend except through the rounding of b. The bumps give every window in a
+    # patch the same SP, so b is 4 mod 8 and Q1 an exact tie. With the guide at
+    # 192 or 704 a slope of 8191 moves b off the tie by three quarters of a code.
+    planes = camera_image(rng, height, width)
+    y, x = np.mgrid[0:height, 0:width]
+    row1, col1 = y // 2, x // 2
+    centre = (y % 2 == 0) & (x % 2 == 0)
+
+    # A bump of 4 on the level-0 sample under a level-1 luma or Cb sample adds
+    # exactly 1 to it. The Cr bumps give the level-1 Cr rows 2, 1, 1 and 1, 1, 1,
+    # sum 7, through the [1 3 3 1] kernel.
+    luma_bump = 4 * centre * FLAT_LUMA_TILE[row1 % 5, col1 % 5]
+    cb_bump = 4 * centre * (x % 4 == 0) * FLAT_CB_TILE[row1 % 5, (col1 % 6) // 2]
+    cr_first = (y % 2 == 0) & (row1 % 5 == 0) & np.isin(x % 12, (1, 3, 5, 11))
+    cr_second = (y % 2 == 0) & (row1 % 5 == 1) & (x % 2 == 1)
+    chroma_bump = cb_bump + 4 * cr_first + 2 * cr_second
+
+    patches = ((2, 4, 24, 40, 192, 300, 500), (14, 52, 26, 40, 704, 600, 480))
+    for top, left, rows, columns, guide, luma, chroma in patches:
+        inside = (y >= top) & (y < top + rows) & (x >= left) & (x < left + columns)
+        planes[0] = np.where(inside, guide, planes[0])
+        planes[1] = np.where(inside, luma + luma_bump, planes[1])
+        planes[2] = np.where(inside, chroma + chroma_bump, planes[2])
+    return planes
+
+
 # CASES
 def case_list():
     reset_image = random_image(np.random.default_rng(12), 16, 32)
+    eps_image = camera_image(np.random.default_rng(15), 24, 96)
     return [
         ("workload", camera_image(np.random.default_rng(1), 40, 512), 0, DEFAULT_EPS),
         ("gaps", camera_image(np.random.default_rng(2), 20, 64), 0, (0x0040, 0x0200, 0x0400, 0x0010)),
@@ -110,6 +159,12 @@ def case_list():
         ("small_eps", faint_guide_image(np.random.default_rng(11), 16, 64), 0, (1, 1, 1, 1)),
         ("reset_default", reset_image, 0, DEFAULT_EPS),
         ("reset_written", reset_image, 0, (0x0800, 0x0020, 0x0002, 0x1000)),
+        ("flat_patch", flat_patch_image(np.random.default_rng(14), 40, 96), 0, (0, 0, 0, 0)),
+        # Bit groups 4:0, 11:5 and 15:12 rotated over the registers, so every bit of every eps register
+        # is set in a value small enough for that bit to move the output.
+        ("eps_bits0", eps_image, 0, (0x001F, 0x0FE0, 0xF000, 0x001F)),
+        ("eps_bits1", eps_image, 0, (0x0FE0, 0xF000, 0x001F, 0x0FE0)),
+        ("eps_bits2", eps_image, 0, (0xF000, 0x001F, 0x0FE0, 0xF000)),
     ]
 
 

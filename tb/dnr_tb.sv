@@ -1379,7 +1379,7 @@ module dnr_tb;
     power_up(1'b0);
     noise_case = load_case("noise");
     out_gap_percent = 5;
-    run_cases('{"ramp", "bypass0", "bypass1", "noise", "extremes", "small_eps"}, 5);
+    run_cases('{"ramp", "bypass0", "bypass1", "noise", "extremes", "small_eps", "flat_patch", "eps_bits0", "eps_bits1", "eps_bits2"}, 5);
     if (noise_y < 400 || noise_y > 404)
       fail($sformatf("the noise pixel came out at Y %0d, outside 400 to 404", noise_y));
     check_counters();
@@ -1391,6 +1391,7 @@ module dnr_tb;
     logic [15:0] reading_old;
     logic [15:0] reading_new;
     logic [7:0] index;
+    logic [31:0] probe;
     int seq [4];
     logic [31:0] answer [4];
     bit answered;
@@ -1417,6 +1418,31 @@ module dnr_tb;
       ring_read(index, value);
       ring_write(index, 16'(random_word()));
       ring_read(index, value);
+    end
+
+    // Frames that write no configuration register start no transfer. STATUS bit 1 has read zero, and
+    // the ring monitor holds the reads one, two and three edges after each frame to zero.
+    wait_config();
+    for (int position = 0; position < 12; position++) begin
+      case (position)
+        0: probe = {KIND_WRITE, NODE_ID, REG_ID, 16'(random_word())};
+        1: probe = {KIND_WRITE, NODE_ID, REG_STATUS, 16'(random_word())};
+        2: probe = {KIND_WRITE, NODE_ID, REG_STRIPES, 16'(random_word())};
+        3: probe = {KIND_WRITE, NODE_ID, REG_DROPPED, 16'(random_word())};
+        4: probe = {KIND_WRITE, NODE_ID, REG_SENSOR_CTRL, 16'(random_word())};
+        5: probe = {KIND_WRITE, NODE_ID, REG_SENSOR_READING, 16'(random_word())};
+        6: probe = {KIND_WRITE, NODE_ID, 8'h0B, 16'(random_word())};
+        7: probe = {KIND_WRITE, NODE_ID, 8'(random_below(243) + 12), 16'(random_word())};
+        8: probe = {KIND_WRITE, ~NODE_ID, REG_CONTROL, 16'(random_word())};
+        9: probe = {KIND_ACK, NODE_ID, REG_EPS0_Y, 16'(random_word())};
+        10: probe = {KIND_DATA, NODE_ID, REG_EPS1_C, 16'(random_word())};
+        default: probe = {KIND_READ, NODE_ID, REG_CONTROL, 16'(random_word())};
+      endcase
+      ring_issue(probe, seq[0]);
+      for (int frame_number = 1; frame_number < 4; frame_number++)
+        ring_issue({KIND_READ, NODE_ID, REG_STATUS, 16'h0000}, seq[frame_number]);
+      for (int frame_number = 0; frame_number < 4; frame_number++)
+        ring_result(seq[frame_number], answer[frame_number], answered);
     end
 
     // back-to-back traffic for this node and others
