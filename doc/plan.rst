@@ -507,6 +507,38 @@ and a behavioural model. The model returns ``reading = {ctrl[3:0],
 level[ctrl[3:0]]}`` while ``ctrl[15]`` is set and zero otherwise, where
 ``level`` is a table of 12-bit values that a bench sets.
 
+Power grid
+==========
+
+The grid is built by ``flow/pdn.tcl`` on one domain with VDD and VSS.
+
+=============  ==========================================  ====================
+Layer          Shapes                                      Purpose
+=============  ==========================================  ====================
+M1, M2         18 nm rails along every row                 standard cells
+M5             0.12 um straps, 8.64 um pitch               rails up to the mesh,
+                                                           SRAM pins on M4
+M7             the sensor's own supply straps              sensor
+M8, M9         1.6 um straps, 10.8 um pitch, both nets     mesh and block pins
+=============  ==========================================  ====================
+
+M8 and M9 carry power only. The M5 pitch puts at least one pair of straps
+over every SRAM column, where they drop onto the macro's M4 supply pins. The
+sensor's M7 supply straps are reached from M8 directly above, and no strap
+below M6 enters its keep-out. Via arrays between wide straps get an explicit
+cut pitch, because pdngen's default arrays break the cut spacing of the
+deck.
+
+The static drop is judged with the SoC's bumps as the sources. We assume
+each rail's bumps on a 50 um square grid, the VDD and VSS grids offset by
+25 um, each bump modelled as points spread over a 16 um pad on the M9 straps
+under it, and one VDD and one VSS bump within 10 um of the sensor's supply
+pins, so that the sensor's 1% limit rests on a short via stack. The load is
+each SRAM's Liberty power plus the locked ``macro_mw`` (about 3.3 mW for a
+256x64 and 5.0 mW for a 256x128, 90 mW in all), the sensor's 0.4 mW and the
+cells at the workload's activity. The integration notes give the bump map
+that the SoC must keep to. The drop has not been computed yet.
+
 Sizes and margins
 =================
 
