@@ -18,7 +18,14 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # TIMING REPAIR
-# Setup at the slow corner, on every failing endpoint.
+# Setup at the slow corner, on every failing endpoint. SLVT cells are read
+# here only, so that repair alone may use them; the cells kept out of the
+# flow stay out in this flavour too.
+foreach group {AO_SLVT_SS_nldm_211120.lib.gz INVBUF_SLVT_SS_nldm_220122.lib.gz
+               OA_SLVT_SS_nldm_211120.lib.gz SIMPLE_SLVT_SS_nldm_211120.lib.gz} {
+  read_liberty $lib_dir/asap7sc7p5t_$group
+}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*}
 repair_timing -setup -repair_tns 100
 
 # DETAILED PLACEMENT
@@ -45,10 +52,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/re
 # CELL COUNT
 # Taps, ties and buffers are counted apart from the synthesized logic.
 set counts [dict create taps 0 ties 0 buffers 0 flops 0 gates 0 logic 0]
+set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} {
     continue
+  }
+  if {[string match *_ASAP7_75t_SL $master]} {
+    incr slvt
   }
   switch -glob $master {
     TAPCELL* { dict incr counts taps }
@@ -66,6 +77,7 @@ dict for {kind count} $counts {
   incr total $count
 }
 puts $report [format "%-8s %7d" total $total]
+puts $report [format "%-8s %7d (%.1f%% of all cells)" slvt $slvt [expr {100.0 * $slvt / $total}]]
 close $report
 puts "place: $total standard cells ($counts)"
 
