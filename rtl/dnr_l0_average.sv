@@ -38,7 +38,7 @@ module dnr_l0_average (
   // register, so that the running sums close short loops.
   localparam int LOW = 11;
 
-  // CARRY-SAVE HELPERS
+  // CARRY-SAVE FUNCTIONS
   // Rows are reduced modulo 2^30, which is exact for every total used here.
   function automatic logic [59:0] compress3(logic [29:0] a, logic [29:0] b, logic [29:0] c);
     logic [29:0] sum;

@@ -42,7 +42,7 @@ module dnr_l0_coef (
   // back out as bit 16 of the quotient.
   localparam logic [29:0] OFFSET_BIAS = 30'd3200 + 30'd419430400;
 
-  // CARRY-SAVE HELPERS
+  // CARRY-SAVE FUNCTIONS
   // Rows are reduced modulo 2^44, which is exact for every total used here.
   function automatic logic [87:0] compress3(logic [43:0] a, logic [43:0] b, logic [43:0] c);
     logic [43:0] sum;

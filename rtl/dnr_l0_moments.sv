@@ -39,7 +39,7 @@ module dnr_l0_moments (
   // register, so that no stage holds a carry chain longer than 13 bits.
   localparam int LOW = 13;
 
-  // CARRY-SAVE HELPERS
+  // CARRY-SAVE FUNCTIONS
   // Rows are non-negative and their total fits 23 bits, so no carry is lost
   // above bit 22.
   function automatic logic [45:0] compress3(logic [22:0] a, logic [22:0] b, logic [22:0] c);

@@ -16,12 +16,13 @@ Run   Commit    Stage reached        WNS       TNS        Hold    Overflow  DRC 
 03    8da203a   placement            -344.6    -157,227   +14.9   not run   not run 23,200  165,417
 04    33f0f33   global placement     -138.0    -30,424    \-      not run   not run 19,391  143,338
 05    acd44d3   placement            -45.9     -1,823     +13.5   not run   not run 17,384  136,524
+06    57c77cb   placement            0.0       0          +13.5   not run   not run 17,384  136,445
 ====  ========  ===================  ========  =========  ======  ========  ======  ======  =======
 
-Run 03's area is the placed design area (46,950 um2) less the macros. Runs 04
-and 05 give the synthesized cell area. Cells are at the stage reached: runs 03
-and 05 count the placed cells with taps, ties and repair buffers, run 04 the
+Run 03's area is the placed design area (46,950 um2) less the macros. Runs 04,
+05 and 06 give the synthesized cell area. Cells are at the stage reached: runs 03
+05 and 06 count the placed cells with taps, ties and repair buffers, run 04 the
 synthesized cells.
 
 Records: 01-lane-count.rst, 02-coarse-start.rst, 03-default-mapping.rst,
-04-delay-mapping.rst, 05-pipelined.rst.
+04-delay-mapping.rst, 05-pipelined.rst, 06-slvt-repair.rst.

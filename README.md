@@ -7,7 +7,7 @@ up to 512 pixels. It takes one pixel per cycle from the stripe-fetch DMA and
 returns YCbCr 4:2:2 to the tone mapper. The block is built flat in ASAP7 at
 1.188 GHz with 21 SRAM macros and a black-box thermal and voltage sensor.
 
-![Placed layout](runs/place.png)
+![Placed layout, run 06](runs/place.png)
 
 The block is **not signed off**. The RTL, testbench, constraints and the flow
 through placement exist. Clock trees, routing, GDS and the whole sign-off run
@@ -19,15 +19,15 @@ Figures name the run (records in `runs/`) and the commit they came from.
 
 | Target | Required | Result | Source |
 |---|---|---|---|
-| Pixel clock | 841.7 ps at SS, 5% OCV, 25 ps uncertainty | placed WNS -45.9 ps, TNS -1,823 ps (LVT only); trial target -42 ps | run 05, commit acd44d3 |
+| Pixel clock | 841.7 ps at SS, 5% OCV, 25 ps uncertainty | placed WNS 0.0 ps (worst slack +1.03 ps), TNS 0; trial target -42 ps | run 06, commit 57c77cb |
 | Throughput | at least 1,060 Mpixel/s | 1,111.0 Mpixel/s with two lanes | bench run `workload`, commit d9b3db0 |
 | Bench | every run passes | 11 of 11 runs pass | `signoff --only bench`, commit d9b3db0 |
 | Coverage | 90% of lines and branches | passes (99.9% lines, 99.5% branches) | `signoff --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | `signoff --only mutants` |
-| Cells | about 50,000 planned | 126,360 synthesized, 136,524 placed; planned size corrected | run 05 |
+| Cells | about 50,000 planned | 126,360 synthesized, 136,445 placed; planned size corrected | runs 05 and 06 |
 | Outline | 1.4:1 at 52% starting utilization | core 332.91 x 237.60 um at 52.00% | run 05, floorplan check |
 | Sensor | centre at 38% / 58%, 6 um keep-out, M1 to M5 blocked | placed as required | floorplan check, run 05 |
-| SLVT share | at most 25% of cells | not measured yet (repair was LVT only) | |
+| SLVT share | at most 25% of cells | 135 cells, 0.1% | run 06 |
 | Hold, IR, DRC, LVS, routing | per the statement of work | not run: the flow ends at placement | |
 | Sign-off | SIGNOFF PASS | not run in whole; `--early` on the placed database is PARTIAL with nothing failed | CI |
 
@@ -41,8 +41,9 @@ through placement with a designed floorplan and power grid.
 
 Open:
 
-- setup at placement misses the trial target by about 4 ps in the coarse
-  lane's radix-4 divider step and the level-0 carry step;
+- setup at placement is met with only 1 ps of margin (run 06), in the
+  coarse lane's radix-4 divider step and the level-1 averaging, which leaves
+  nothing for the clock tree;
 - scan chains are swapped to scan flops but not stitched;
 - clock trees, routing, GDS, the hand-off views and the whole sign-off run
   are not done, so every check that needs them is listed in
