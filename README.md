@@ -21,15 +21,15 @@ Figures name the run (records in `runs/`) and the commit they came from.
 |---|---|---|---|
 | Pixel clock | 841.7 ps at SS, 5% OCV, 25 ps uncertainty | placed WNS 0.0 ps (worst slack +1.03 ps), TNS 0; trial target -42 ps | run 06, commit 57c77cb |
 | Throughput | at least 1,060 Mpixel/s | 1,111.0 Mpixel/s with two lanes | bench run `workload`, commit d9b3db0 |
-| Bench | every run passes | 11 of 11 runs pass | `signoff --only bench`, commit d9b3db0 |
-| Coverage | 90% of lines and branches | passes (99.9% lines, 99.5% branches) | `signoff --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | `signoff --only mutants` |
-| Cells | about 50,000 planned | 126,360 synthesized, 136,445 placed; planned size corrected | runs 05 and 06 |
-| Outline | 1.4:1 at 52% starting utilization | core 332.91 x 237.60 um at 52.00% | run 05, floorplan check |
-| Sensor | centre at 38% / 58%, 6 um keep-out, M1 to M5 blocked | placed as required | floorplan check, run 05 |
+| Bench | every run passes | 11 of 11 runs pass | `signoff --only bench` in CI, commit 1c0a111 |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | `signoff --only coverage` in CI, commit 1c0a111 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 17 of 20 (85%) | `signoff --only mutants` in CI, commit 1c0a111 |
+| Cells | about 50,000 planned | 126,360 synthesized, 136,445 placed; planned size corrected | runs 05 and 06, commits acd44d3 and 57c77cb |
+| Outline | 1.4:1 at 52% starting utilization | core 332.91 x 237.60 um at 52.00% | runs 05 and 06, floorplan check |
+| Sensor | centre at 38% / 58%, 6 um keep-out, M1 to M5 blocked | placed as required | floorplan check, run 06 |
 | SLVT share | at most 25% of cells | 135 cells, 0.1% | run 06 |
 | Hold, IR, DRC, LVS, routing | per the statement of work | not run: the flow ends at placement | |
-| Sign-off | SIGNOFF PASS | not run in whole; `--early` on the placed database is PARTIAL with nothing failed | CI |
+| Sign-off | SIGNOFF PASS | not run in whole; `--early` on the legalized global placement is PARTIAL with nothing failed | CI, commit 1c0a111 |
 
 ## Status
 
