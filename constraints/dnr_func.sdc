@@ -84,15 +84,17 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
 # The reset pins are asynchronous and reach only the first flop of their
-# reset synchronizer. Each is bounded by one period of its clock, so that the
-# pin's edge is seen within a cycle, and has no hold check, because the second
-# flop resolves a pin that changes near the edge. The input delay only starts
-# the bounded path.
+# reset synchronizer. Each path is bounded so that the pin's edge is seen
+# within a few cycles, and has no hold check, because the second flop
+# resolves a pin that changes near the edge. The pixel reset gets two
+# periods, because its port budget counts from the tree's mean latency and
+# leaves too little of one; two cycles are far inside the 40-cycle minimum
+# reset length. The input delay only starts the bounded path.
 set_input_delay {*}$pix -max 336.7 [get_ports pix_rst_n]
 set_input_delay {*}$pix -min 0 [get_ports pix_rst_n]
 set_input_delay {*}$ring -max 4000 [get_ports ring_rst_n]
 set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
-set_max_delay 841.7 -ignore_clock_latency -from [get_ports pix_rst_n] -to [get_cells u_pix_reset.stage1*]
+set_max_delay 1683.4 -ignore_clock_latency -from [get_ports pix_rst_n] -to [get_cells u_pix_reset.stage1*]
 set_false_path -hold -from [get_ports pix_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_cells u_ring_reset.stage1*]
 set_false_path -hold -from [get_ports ring_rst_n]

@@ -3,7 +3,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 DNR_BUILD ?= build/dnr
 DNR_TOP ?= dnr
-DNR_THREADS ?= 4
+DNR_THREADS ?= 8
+# Detailed routing is the longest stage and gets more threads.
+DNR_ROUTE_THREADS ?= 12
 DNR_PERIOD_PS ?= 841.7
 DNR_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -19,6 +21,7 @@ SS_CELL_LIBS := \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 SENSOR_LEF ?= views/thermal_sensor.lef
 SENSOR_LIB_SS ?= views/thermal_sensor_ss.lib
+SENSOR_LIB_FF := $(subst _ss.lib,_ff.lib,$(SENSOR_LIB_SS))
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib $(SENSOR_LIB_SS)
 
 # ABC reads no compressed Liberty, so synthesis gets plain copies.
@@ -40,7 +43,7 @@ $(DNR_BUILD)/lib/%.lib: $(LIB_DIR)/%.lib
 OPENROAD_RUN = openroad -no_init -no_splash -threads $(DNR_THREADS) -exit
 TIMED = /usr/bin/time -f %e -o $(DNR_BUILD)/logs/$(1).seconds
 
-.PHONY: synth synth-modules floorplan scan pdn global-place place flow-clean FORCE
+.PHONY: synth synth-modules floorplan scan pdn global-place place stitch cts global-route detail-route eco final gds flow-clean FORCE
 
 synth: $(DNR_BUILD)/synth.v
 synth-modules: $(DNR_BUILD)/reports/synth_modules.txt
@@ -49,6 +52,13 @@ scan: $(DNR_BUILD)/scan.odb
 pdn: $(DNR_BUILD)/pdn.odb
 global-place: $(DNR_BUILD)/global_place.odb
 place: $(DNR_BUILD)/place.odb
+stitch: $(DNR_BUILD)/stitch.odb
+cts: $(DNR_BUILD)/cts.odb
+global-route: $(DNR_BUILD)/global_route.odb
+detail-route: $(DNR_BUILD)/detail_route.odb
+eco: $(DNR_BUILD)/eco.odb
+final: $(DNR_BUILD)/final.odb
+gds: $(DNR_BUILD)/final.gds
 
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -69,6 +79,13 @@ SCAN_INPUTS := $(DNR_BUILD)/floorplan.odb flow/platform.tcl flow/scan.tcl
 PDN_INPUTS := $(DNR_BUILD)/scan.odb flow/platform.tcl flow/pdn.tcl
 GLOBAL_PLACE_INPUTS := $(DNR_BUILD)/pdn.odb flow/platform.tcl flow/global_place.tcl constraints/dnr_func.sdc
 PLACE_INPUTS := $(DNR_BUILD)/global_place.odb flow/platform.tcl flow/place.tcl flow/picture.py constraints/dnr_func.sdc
+STITCH_INPUTS := $(DNR_BUILD)/place.odb flow/platform.tcl flow/stitch.tcl constraints/dnr_func.sdc
+CTS_INPUTS := $(DNR_BUILD)/stitch.odb flow/platform.tcl flow/cts.tcl constraints/dnr_func.sdc constraints/dnr_shift.sdc $(SENSOR_LIB_FF)
+GLOBAL_ROUTE_INPUTS := $(DNR_BUILD)/cts.odb flow/platform.tcl flow/global_route.tcl constraints/dnr_func.sdc constraints/dnr_shift.sdc $(SENSOR_LIB_FF)
+DETAIL_ROUTE_INPUTS := $(DNR_BUILD)/global_route.odb flow/platform.tcl flow/detail_route.tcl
+ECO_INPUTS := $(DNR_BUILD)/detail_route.odb flow/platform.tcl flow/extract.tcl flow/eco.tcl constraints/dnr_func.sdc constraints/dnr_shift.sdc $(SENSOR_LIB_FF)
+FINAL_INPUTS := $(DNR_BUILD)/eco.odb flow/platform.tcl flow/final.tcl flow/picture.py constraints/dnr_func.sdc
+GDS_INPUTS := $(DNR_BUILD)/final.def flow/stream.py $(SENSOR_LEF)
 
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS),$(DNR_SYNTH_PARAMS) $(DNR_PERIOD_PS)))
 $(eval $(call content_stamp,synth_modules,$(SYNTH_INPUTS),$(DNR_SYNTH_PARAMS) $(DNR_PERIOD_PS)))
@@ -77,6 +94,13 @@ $(eval $(call content_stamp,scan,$(SCAN_INPUTS),))
 $(eval $(call content_stamp,pdn,$(PDN_INPUTS),))
 $(eval $(call content_stamp,global_place,$(GLOBAL_PLACE_INPUTS),$(DNR_THREADS)))
 $(eval $(call content_stamp,place,$(PLACE_INPUTS),$(DNR_THREADS)))
+$(eval $(call content_stamp,stitch,$(STITCH_INPUTS),))
+$(eval $(call content_stamp,cts,$(CTS_INPUTS),$(DNR_THREADS)))
+$(eval $(call content_stamp,global_route,$(GLOBAL_ROUTE_INPUTS),$(DNR_THREADS)))
+$(eval $(call content_stamp,detail_route,$(DETAIL_ROUTE_INPUTS),$(DNR_ROUTE_THREADS)))
+$(eval $(call content_stamp,eco,$(ECO_INPUTS),$(DNR_THREADS)))
+$(eval $(call content_stamp,final,$(FINAL_INPUTS),))
+$(eval $(call content_stamp,gds,$(GDS_INPUTS),))
 
 $(DNR_BUILD)/synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(DNR_BUILD)/logs $(DNR_BUILD)/reports $(DNR_BUILD)/synth
@@ -104,6 +128,37 @@ $(DNR_BUILD)/place.odb: $(STAMPS)/place.sha
 	$(call TIMED,place) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/place.log flow/place.tcl
 	klayout -b -r flow/picture.py -rd source=$(DNR_BUILD)/place.def -rd lefs=$(PICTURE_LEFS) \
 		-rd out=$(DNR_BUILD)/reports/place.png > $(DNR_BUILD)/logs/picture.log 2>&1 || { rm -f $@; exit 1; }
+
+$(DNR_BUILD)/stitch.odb: $(STAMPS)/stitch.sha
+	$(call TIMED,stitch) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/stitch.log flow/stitch.tcl
+
+$(DNR_BUILD)/cts.odb: $(STAMPS)/cts.sha
+	$(call TIMED,cts) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/cts.log flow/cts.tcl
+
+$(DNR_BUILD)/global_route.odb: $(STAMPS)/global_route.sha
+	$(call TIMED,global_route) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/global_route.log flow/global_route.tcl
+
+$(DNR_BUILD)/detail_route.odb: $(STAMPS)/detail_route.sha
+	$(call TIMED,detail_route) openroad -no_init -no_splash -threads $(DNR_ROUTE_THREADS) -exit \
+		-log $(DNR_BUILD)/logs/detail_route.log flow/detail_route.tcl
+
+# The ECO reads parasitics extracted from the routed database in a session
+# of their own.
+$(DNR_BUILD)/eco.odb: $(STAMPS)/eco.sha
+	DNR_EXTRACT_DB=$(DNR_BUILD)/detail_route.odb DNR_EXTRACT_SPEF=$(DNR_BUILD)/detail_route.spef \
+		$(call TIMED,extract) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/extract.log flow/extract.tcl
+	$(call TIMED,eco) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/eco.log flow/eco.tcl
+
+# The final database, its DEF and netlist, and the layout picture.
+$(DNR_BUILD)/final.odb $(DNR_BUILD)/final.def $(DNR_BUILD)/final.v &: $(STAMPS)/final.sha
+	$(call TIMED,final) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/final.log flow/final.tcl
+	klayout -b -r flow/picture.py -rd source=$(DNR_BUILD)/final.def -rd lefs=$(PICTURE_LEFS) \
+		-rd out=$(DNR_BUILD)/reports/final.png > $(DNR_BUILD)/logs/final_picture.log 2>&1 || { rm -f $(DNR_BUILD)/final.odb; exit 1; }
+
+# The GDS is streamed by KLayout from the final DEF with the kit's cell GDS.
+$(DNR_BUILD)/final.gds: $(STAMPS)/gds.sha
+	$(call TIMED,gds) klayout -b -r flow/stream.py -rd def_file=$(DNR_BUILD)/final.def -rd out=$@ \
+		-rd platform=$(PLATFORM_DIR) -rd sensor_lef=$(SENSOR_LEF) > $(DNR_BUILD)/logs/gds.log 2>&1 || { rm -f $@; exit 1; }
 
 FORCE:
 

@@ -5,16 +5,42 @@ set lib_dir $platform/lib/NLDM
 # The kit's Liberty has output timing groups that OpenSTA skips.
 suppress_message STA 1212
 
-# LIBERTY AT THE SLOW CORNER
-# Standard cells are read first, so that the session's units are ps and fF.
-foreach group {AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz
-               OA_LVT_SS_nldm_211120.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz
-               SEQ_LVT_SS_nldm_220123.lib} {
-  read_liberty $lib_dir/asap7sc7p5t_$group
+# LIBERTY
+# Placement reads the slow corner alone. The stages from scan stitching on
+# set ::flavors to {LVT SLVT}, because placement repair may have used SLVT
+# cells, and those from the clock tree on set ::corners to {slow fast}, so
+# that hold is repaired at the fast corner too. Standard cells are read
+# first, so that the session's units are ps and fF. The SRAMs have one
+# typical view for every corner.
+if {![info exists ::corners]} {
+  set ::corners {slow}
 }
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $::env(SENSOR_LIB_SS)
+if {![info exists ::flavors]} {
+  set ::flavors {LVT}
+}
+if {[llength $::corners] > 1} {
+  define_corners {*}$::corners
+}
+foreach corner $::corners {
+  set suffix [dict get {slow SS fast FF} $corner]
+  set corner_option [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
+  foreach flavor $::flavors {
+    foreach group {AO_${flavor}_${suffix}_nldm_211120.lib.gz INVBUF_${flavor}_${suffix}_nldm_220122.lib.gz
+                   OA_${flavor}_${suffix}_nldm_211120.lib.gz SIMPLE_${flavor}_${suffix}_nldm_211120.lib.gz} {
+      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_[subst $group]
+    }
+    if {$flavor eq "LVT"} {
+      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_LVT_${suffix}_nldm_220123.lib
+    }
+  }
+  read_liberty {*}$corner_option $lib_dir/fakeram_256x64.lib
+  read_liberty {*}$corner_option $lib_dir/fakeram_256x128.lib
+  set sensor_view $::env(SENSOR_LIB_SS)
+  if {$corner eq "fast"} {
+    set sensor_view [string map {_ss.lib _ff.lib} $sensor_view]
+  }
+  read_liberty {*}$corner_option $sensor_view
+}
 
 # DESIGN SETTINGS
 # Called once the design is loaded.

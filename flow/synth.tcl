@@ -72,7 +72,7 @@ opt_clean -purge
 # CLEANUP
 setundef -zero
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
-splitnets -ports
+splitnets
 opt_clean -purge
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 check -assert -mapped

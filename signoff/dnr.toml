@@ -1,9 +1,12 @@
-include = "signoff/dnr.limits.toml"
+include = ["signoff/dnr.limits.toml", "signoff/dnr.crossings.toml", "signoff/dnr.bumps.toml"]
 design = "design.json"
+
+[vars]
+odb = "build/dnr/final.odb"     # a trial run on an earlier checkpoint sets -D odb=...
 
 [files]
 synth = "build/dnr/synth.v"
-odb = "build/dnr/final.odb"
+odb = "$odb"
 gds = "build/dnr/final.gds"
 
 # MODES

@@ -218,9 +218,17 @@ def check(odb_path, netlist):
     loose = [inst.getName() for inst in scan
              if any(inst.findITerm(pin) is None or inst.findITerm(pin).getNet() is None for pin in ("SE", "SI"))]
     report.item(not loose, "scan pins", f"{len(loose)} scan flops with SE or SI unconnected")
-    stitched = sum(1 for inst in scan if (net := inst.findITerm("SI").getNet()) is not None
-                   and any(SCAN_FLOP.match(i.getInst().getMaster().getName()) for i in net.getITerms()
-                           if i.isOutputSignal()))
+    flop_driven = {}
+    stitched = 0
+    for inst in scan:
+        net = inst.findITerm("SI").getNet()
+        if net is None:
+            continue
+        name = net.getName()
+        if name not in flop_driven:
+            flop_driven[name] = any(SCAN_FLOP.match(i.getInst().getMaster().getName())
+                                    for i in net.getITerms() if i.isOutputSignal())
+        stitched += flop_driven[name]
     print(f"note  {'scan chains':<22} {stitched} of {len(scan)} SI pins driven by a flop; chains are stitched after placement")
 
     # ROUTING LAYERS

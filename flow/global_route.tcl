@@ -1,0 +1,71 @@
+set corners {slow fast}
+set flavors {LVT SLVT}
+source flow/platform.tcl
+
+read_db $build/cts.odb
+prepare_design
+set ::clock_tree_built 1
+read_constraints constraints/dnr_func.sdc
+
+# LAYERS
+# Signals and clocks run on M2 to M7; M1 holds the cell pins and rails,
+# and M8 and M9 carry power only. The sensor's obstruction keeps M1 to M5
+# clear over it and its halo.
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# GLOBAL ROUTE
+# The router stops with an error if overflow is left, so that detailed
+# routing never starts on a congested placement.
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/global_route_congestion.rpt -verbose
+
+# REPAIR WITH ROUTED WIRE ESTIMATES
+# As at the clock tree, hold is repaired in each mode with its own
+# constraints and the HB delay cells allowed.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -setup_margin 5
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+read_constraints constraints/dnr_shift.sdc
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+set_dont_use $hold_cells
+read_constraints constraints/dnr_func.sdc
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion_timing.rpt
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so this finds nothing
+# today. It stays, so that a LEF with rules is obeyed.
+repair_antennas -iterations 3
+check_placement -verbose
+
+global_connect
+check_supplies
+check_macros
+check_constrained
+
+# REPORTS
+# The checkpoint is written first, so that a report can never cost the stage.
+write_stage global_route
+
+estimate_parasitics -global_routing
+set slack_file [open $build/reports/global_route_slack.txt w]
+foreach corner $corners {
+  report_checks -scenes $corner -path_delay max -group_path_count 5 -format end > $build/reports/global_route_setup_end_$corner.txt
+  report_checks -scenes $corner -path_delay min -group_path_count 5 -format end > $build/reports/global_route_hold_end_$corner.txt
+  puts $slack_file [format "%-5s setup %8.2f ps  hold %8.2f ps" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+}
+close $slack_file
+report_tns >> $build/reports/global_route_slack.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/reports/global_route_setup.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/global_route_electrical.txt
