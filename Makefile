@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/dnr.toml
 include flow/flow.mk
 
 .PHONY: test model-test cases cases-check views-check function early floorplan-check bumps bumps-check \
-	signoff check-layout check-sensor-ir check-sensor-timing
+	signoff check-layout check-sensor-ir check-sensor-timing check-scan-shift check-xstate
 
 # CI SUITE
 # The flow goes through global placement here. The full placement with
@@ -52,7 +52,7 @@ bumps-check: $(DNR_BUILD)/pdn.odb
 # does not stop the others, and the target fails at the end if any did. The
 # running time is written to build/dnr/logs/signoff.seconds.
 SIGNOFF_OUT := build/signoff/dnr
-OWN_CHECKS := check-layout check-sensor-ir check-sensor-timing bumps-check
+OWN_CHECKS := check-layout check-sensor-ir check-sensor-timing check-scan-shift check-xstate bumps-check
 
 signoff:
 	@start=$$(date +%s); status=0; \
@@ -71,3 +71,10 @@ check-sensor-ir:
 
 check-sensor-timing:
 	$(PYTHON) signoff/checks/sensor_timing.py --odb $(DNR_BUILD)/final.odb --signoff $(SIGNOFF_OUT)
+
+# The simulations work outside the sign-off folder, which each run empties.
+check-scan-shift:
+	$(PYTHON) signoff/checks/scan_shift.py $(DNR_BUILD)/final.v $(DNR_BUILD)/reports/scan_chains.tsv build/checks/scan_shift
+
+check-xstate:
+	$(PYTHON) signoff/checks/xstate.py $(DNR_BUILD)/final.v build/checks/xstate
