@@ -6,10 +6,9 @@ read_db $build/global_route.odb
 prepare_design
 
 # DETAILED ROUTE
-# On the global routes saved in the database, M2 to M7 only.
+# On the global routes saved in the database, within the layers set here.
 set_routing_layers -signal M2-M7 -clock M2-M7
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $build/reports/detail_route_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/detail_route_drc.rpt -verbose 1
 
 check_antennas -report_file $build/reports/detail_route_antennas.txt
 if {![design_is_routed]} {

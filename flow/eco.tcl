@@ -77,8 +77,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $shift_hold_slack < 0} {
   }
   puts "eco: $changed cells added, resized or moved, [dict size $touched] nets routed again"
   global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $build/reports/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
   if {![design_is_routed]} {
     error "unrouted nets are left after the ECO"
   }
