@@ -72,7 +72,8 @@ out_eof     out  last pixel of a stripe, with ``out_eol``
 
 Pixels leave in raster order, ``W`` a row and ``H`` rows a stripe, the same
 count as entered. Once ``out_valid`` is high, it and the data and flags stay
-unchanged until the transfer. ``out_valid`` does not depend on
+unchanged until the transfer. The flags are low while ``out_valid`` is
+low. ``out_valid`` does not depend on
 ``out_ready`` in the same cycle. ``out_ready`` may be low for any time.
 Back-pressure fills the band delay and then stops the input, and no pixel
 is dropped.

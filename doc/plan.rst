@@ -567,13 +567,25 @@ Outline
 -------
 
 The core holds the synthesized standard-cell area plus all macro area at
-52% utilization, and is 1.4 times as wide as it is high. The flow derives
-the outline again from each synthesis until the RTL is frozen. The core
-height is rounded to a multiple of 2.16 um and the core edge stands 2.16 um
-inside the die, so that a macro flush with the north edge keeps its M4 pins
-on track (the M4 pitch is 48 nm and the row height 270 nm). The width is
-rounded to the 54 nm site. Run 03 gives a core of 339.93 x 244.08 um and a
-die of 344.25 x 248.40 um.
+52% utilization, and is 1.4 times as wide as it is high. The core height is
+rounded to a multiple of 2.16 um and the core edge stands 2.16 um inside the
+die, so that a macro flush with the north edge keeps its M4 pins on track
+(the M4 pitch is 48 nm and the row height 270 nm). The width is rounded to
+the 54 nm site.
+
+The outline is fixed at RTL freeze. It is the one derived from the
+synthesis of runs 05 to 07 (17,384 um2 of cells and 23,750 um2 of macros):
+
+=================  ======================
+Item               Size
+=================  ======================
+Core               332.91 x 237.60 um
+Die                337.23 x 241.92 um
+Die area           81,583 um2
+=================  ======================
+
+The floorplan stage stops if a synthesis moves the starting utilization off
+52% by more than half a point.
 
 Floorplan
 =========
@@ -604,7 +616,7 @@ The SRAMs stand in nine columns of 16.72 um. A column holds two 256x128 or
 up to four 256x64. The first half of a column's macros stacks up from the
 south edge and the rest down from the north edge, so every column is flush
 with both edges and leaves a corridor at mid-height. For the two-high
-columns that corridor runs from 86.16 um to 162.24 um, across the whole
+columns that corridor runs from 86.16 um to 155.76 um, across the whole
 block. The sensor's keep-out fills the top of the corridor between columns
 3 and 4, and the buses from the level-0 engine to the coefficient and band
 columns pass south of it.
@@ -613,18 +625,18 @@ columns pass south of it.
 Column   Macros                     x (um)  Orientation  Pins face
 =======  =========================  ======  ===========  ====================
 1        level-0 input lines, 4     2.16    MY           input channel
-2        level-1 input lines, 3     45.61   MY           coarse channel
-3        level-0 coefficients, 2    89.06   MY           sensor channel
-4        level-0 coefficients, 2    155.79  R0           sensor channel
-5        level-1 coefficients, 2    172.51  MY           level-1 channel
-6        level-1 coefficients, 2    217.85  R0           level-1 channel
-7        band delay, 2              234.57  MY           output channel
-8        band delay, 2              279.91  R0           output channel
-9        expand lines, 2            325.37  R0           recombine channel
+2        level-1 input lines, 3     44.26   MY           coarse channel
+3        level-0 coefficients, 2    86.36   MY           sensor channel
+4        level-0 coefficients, 2    153.14  R0           sensor channel
+5        level-1 coefficients, 2    169.86  MY           level-1 channel
+6        level-1 coefficients, 2    213.75  R0           level-1 channel
+7        band delay, 2              230.47  MY           output channel
+8        band delay, 2              274.35  R0           output channel
+9        expand lines, 2            318.35  R0           recombine channel
 =======  =========================  ======  ===========  ====================
 
-The positions are those of run 03. Columns 4 and 5, and 6 and 7, stand back
-to back. The level-0 coefficient
+The positions are those of the frozen outline (run 07). Columns 4 and 5,
+and 6 and 7, stand back to back. The level-0 coefficient
 columns stand 7 um from the keep-out, so the dividers south of the sensor and
 the averaging beside it lie between their lines. The space west of column 3
 is shared equally by the input and coarse channels, and the space east of
@@ -641,3 +653,73 @@ pixel input with pix_clk and pix_rst_n enters at the west edge through the
 corridor of column 1, and the pixel output leaves at the east edge through
 the corridor of column 9. The register ring with ring_clk and ring_rst_n is on
 the north edge, and the scan and test ports are on the south edge.
+
+Implementation
+==============
+
+The flow in ``flow/`` has one script per stage, each reading the checkpoint
+of the stage before and writing its own: synthesis, floorplan, scan swap,
+power grid, global placement, placement, scan stitching, clock tree, global
+route, detailed route, ECO, final database and GDS. Placement works at the
+slow corner alone. From the clock tree on, every stage reads the slow (SS)
+and fast (FF) corners, so that hold is repaired where it is tightest.
+
+Scan chains
+-----------
+
+Chains are stitched after placement, by location. The 23,640 pixel-clock
+flops are sorted by x into 15 strips of equal count, chains 0 to 14 from west
+to east. Each chain runs north through the west half of its strip and back
+south through the east half, so both of its ends lie at the south edge. The
+329 ring-clock flops form chain 15, the 32 falling-edge flops of the sensor
+interface (16 for ctrl, 16 for reading) first, each group in a serpentine of 10 um rows. A chain never ends
+on a synchronizer's first stage, and its last flop has a synchronous reset,
+so that ``scan_out`` is known after a reset in functional mode. A last flop
+that breaks either rule changes places with the nearest flop before it
+that keeps both.
+
+The scan pins move along the south edge to the ends of their chains, onto
+free M5 tracks outside the macros that stand on that edge. Each chain starts
+on an input buffer and ends on an output buffer beside its pins. SDFH and SDFL
+have only QN, so every stage inverts: a chain of odd length returns its input
+inverted. ``flow/stitch.tcl`` writes the order to
+``build/dnr/reports/scan_chains.tsv``, which the scan shift simulation reads.
+
+Clock trees
+-----------
+
+Both trees are built with BUFx4, BUFx8 and BUFx12 under a BUFx24 root, in
+leaf clusters of at most 20 sinks within 25 um, with clock wires estimated
+on M5 (the platform's default clock estimate is 2.7 times M5's resistance).
+The SRAM clock pins are not left to the tree builder, which would give them
+a tree of their own far from their registers. They are taken off before the
+tree is built. Each SRAM then gets a BUFx12 beside its clock pin, driven from
+the net that clocks its read-capture gate, so that the macro is clocked with
+the registers that take its read data and its 25 fF pin does not slow a
+leaf's edge.
+
+After the tree the constraints are read again with ``::clock_tree_built``
+set, so that the port budgets count from the registers' real mean clock
+arrival. Setup is then repaired at the slow corner and hold at both corners,
+first in functional mode and then in scan shift, whose QN to SI paths exist
+only there. The HB delay cells are allowed in hold repair only.
+
+Routing
+-------
+
+Signals and clocks are routed on M2 to M7. M1 holds only the cell pins and
+rails, and M8 and M9 carry power. The sensor's obstructions keep M1 to M5
+clear over the sensor and its halo, so the buses that cross it use M6 and M7.
+Global routing must end with no overflow, or the stage stops before detailed
+routing. Timing and electrical repair run again on the global routes. The
+kit's technology LEF has no antenna rules, so antenna repair finds nothing,
+and the step stays in the flow so that a LEF with rules is obeyed.
+
+The ECO stage reads parasitics extracted from the routed database in a
+session of its own, because extraction drops the router's patches. Where
+setup or hold misses in either mode, it repairs timing, removes the wires of
+every net of a cell that was added, resized or moved, and routes them again.
+The final stage fills every row with plain fill cells and writes the
+database, DEF and netlist, and KLayout streams the GDS from the DEF with the
+kit's cell layouts. The SRAMs and the sensor have no layout in the kit and
+stay empty cells in the GDS.

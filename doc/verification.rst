@@ -30,7 +30,8 @@ These checks run in every test:
   reset) must be low at every edge. These three ports may change only at a
   rising edge of their own clock.
 - Once ``out_valid`` is high, it and ``out_data`` and the flags must hold
-  until the transfer. An output pixel taken with no pixel expected fails, and
+  until the transfer. Outside a pixel reset, while ``out_valid`` is low, the
+  flags must be 0, and never unknown. An output pixel taken with no pixel expected fails, and
   a pixel reset clears what was expected.
 - ``in_ready`` must be low for the 16 cycles after the last pixel of each row,
   and from the ``in_eof`` transfer until ``out_eof`` is taken. After row 0 it

@@ -37,11 +37,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.52
-set aspect 1.4
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {2.16 * round(sqrt($core_target / $aspect) / 2.16)}]
-set core_width [expr {0.054 * round($core_target / $core_height / 0.054)}]
+# The outline is fixed at RTL freeze to the one derived from the synthesis
+# of runs 05 to 07 (17,384 um2 of cells and 23,750 um2 of macros at 52.00%).
+# The stage stops if a synthesis moves the starting utilization off 52% by
+# more than half a point.
+set core_width 332.910
+set core_height 237.600
+set starting_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($starting_utilization - 0.52) > 0.005} {
+  error [format "starting utilization %.2f%% is off the frozen outline's 52%%" [expr {100 * $starting_utilization}]]
+}
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

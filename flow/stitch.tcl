@@ -104,13 +104,19 @@ foreach cell $flops(ring_clk) {
 set order(15) [concat [serpentine $ring_fall] [serpentine $ring_rise]]
 
 # No chain may end on a synchronizer's first stage, whose output must feed
-# only the second stage in functional mode. Such a last flop trades places
-# with the nearest flop before it that is not one.
+# only the second stage in functional mode. The last flop must also have a
+# synchronous reset (Yosys names such cells $_SDFF*), so that scan_out is
+# known after a reset in functional mode. A last flop that fails either
+# rule trades places with the nearest flop before it that meets both.
+proc ends_chain {inst} {
+  set name [$inst getName]
+  return [expr {![string match *stage1* $name] && [string match {*$_SDFF*} $name]}]
+}
 for {set chain 0} {$chain < 16} {incr chain} {
   set cells $order($chain)
   set end [expr {[llength $cells] - 1}]
   set swap $end
-  while {[string match *stage1* [[lindex $cells $swap 0] getName]]} {
+  while {![ends_chain [lindex $cells $swap 0]]} {
     incr swap -1
   }
   if {$swap != $end} {

@@ -373,6 +373,9 @@ module dnr #(
 
   // OUTPUT
   logic out_valid_int;
+  logic out_sof_int;
+  logic out_eol_int;
+  logic out_eof_int;
 
   dnr_output u_output (
     .clk              (pix_clk),
@@ -398,9 +401,9 @@ module dnr #(
     .out_valid        (out_valid_int),
     .out_ready        (out_ready),
     .out_data         (out_data),
-    .out_sof          (out_sof),
-    .out_eol          (out_eol),
-    .out_eof          (out_eof),
+    .out_sof          (out_sof_int),
+    .out_eol          (out_eol_int),
+    .out_eof          (out_eof_int),
     .out_rows_done    (out_rows_done),
     .q1_rows_released (q1_rows_released),
     .stripe_done      (stripe_done)
@@ -409,6 +412,12 @@ module dnr #(
   // Ports show no transfer while their domain is in reset.
   assign in_ready  = in_ready_int && pix_rst_sync_n;
   assign out_valid = out_valid_int && pix_rst_sync_n;
+
+  // The output FIFO's words have no reset, so the flags are held low with
+  // out_valid, which keeps them known after a reset.
+  assign out_sof = out_sof_int && out_valid;
+  assign out_eol = out_eol_int && out_valid;
+  assign out_eof = out_eof_int && out_valid;
 
   // REGISTER RING AND SENSOR
   logic        ring_out_valid_int;

@@ -564,6 +564,9 @@ module dnr_tb;
             idle_grace--;
         end
 
+        // output handshake
+        if (!out_valid && {out_sof, out_eol, out_eof} !== 3'b000)
+          fail($sformatf("out_sof/eol/eof %b while out_valid is low", {out_sof, out_eol, out_eof}));
         if (out_waiting) begin
           if (!out_valid)
             fail("out_valid fell before its pixel was taken");
