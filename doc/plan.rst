@@ -615,7 +615,10 @@ Columns
 The SRAMs stand in nine columns of 16.72 um. A column holds two 256x128 or
 up to four 256x64. The first half of a column's macros stacks up from the
 south edge and the rest down from the north edge, so every column is flush
-with both edges and leaves a corridor at mid-height. For the two-high
+with both edges and leaves a corridor at mid-height. Macros stacked on the
+same side stand 2.16 um apart, which keeps their M4 pins on track, because
+an abutted macro's lowest pin breaks the M4 spacing to the obstruction of
+the one below. For the two-high
 columns that corridor runs from 86.16 um to 155.76 um, across the whole
 block. The sensor's keep-out fills the top of the corridor between columns
 3 and 4, and the buses from the level-0 engine to the coefficient and band

@@ -193,6 +193,11 @@ puts [format "channels: input and coarse %.2f um, beside the sensor %.2f um, lev
 set core_y1 $margin
 set core_y2 [expr {$margin + $core_height}]
 set column_report {}
+
+# Stacked macros stand 2.16 um apart, which keeps their M4 pins on track.
+# Abutted, the lowest read-data pin of the upper macro broke the M4 spacing
+# to the lower macro's obstruction in run 07.
+set stack_gap 2.16
 for {set column 0} {$column < $column_count} {incr column} {
   lassign [lrange $columns [expr {5 * $column}] [expr {5 * $column + 4}]] group first count orient channel
   set names [lrange $found($group) $first [expr {$first + $count - 1}]]
@@ -209,9 +214,9 @@ for {set column 0} {$column < $column_count} {incr column} {
     set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
     if {$index < $south} {
       set y $y_south
-      set y_south [expr {$y_south + $height}]
+      set y_south [expr {$y_south + $height + $stack_gap}]
     } else {
-      set y [expr {$y_north - $height * ($count - $index)}]
+      set y [expr {$y_north - ($height + $stack_gap) * ($count - $index) + $stack_gap}]
     }
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     [$block findInst $name] setPlacementStatus FIRM
