@@ -9,9 +9,10 @@ read_constraints constraints/dnr_func.sdc
 set block [ord::get_db_block]
 
 # FILL
-# Plain fill cells close every row. Decap cells stay out, because cells
-# added after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fill cells close every row, of each flavour in use, since the
+# placer matches a gap's implant. Decap cells stay out, because cells added
+# after routing can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 
 global_connect
