@@ -90,8 +90,9 @@ First review
      - medium
      - One period of the receiving clock on every crossing.
      - constraints; ``signoff --early`` (constrained, exceptions) passes;
-       sign-off ``crossings`` needs the final netlist
-     - open
+       sign-off ``crossings`` passes on the routed netlist of run 07, every
+       crossing listed in ``signoff/dnr.crossings.toml``
+     - closed
    * - R10
      - IR fails with point sources and the full SRAM load.
      - high
@@ -105,9 +106,10 @@ First review
      - medium
      - A lane holds the whole coefficient datapath. Hold buffers are
        counted after the clock tree.
-     - synthesis at two and three lanes (run 01); the hold buffer count
-       waits for the clock tree
-     - open
+     - synthesis at two and three lanes (run 01); run 07's final database
+       holds 7,285 hold buffers, of which the functional-mode repair after
+       the tree inserted 5,944 and global routing 1,110, counted in ``runs/07-first-full-pass.rst``
+     - closed
    * - R12
      - The floorplan sketch did not fit the 204 um core height.
      - medium

@@ -17,6 +17,7 @@ Run   Commit    Stage reached        WNS       TNS        Hold    Overflow  DRC 
 04    33f0f33   global placement     -138.0    -30,424    \-      not run   not run 19,391  143,338
 05    acd44d3   placement            -45.9     -1,823     +13.5   not run   not run 17,384  136,524
 06    57c77cb   placement            0.0       0          +13.5   not run   not run 17,384  136,445
+07    3cdc7d7   routed, GDS          +13.8     0          -20.2   0         3 routing 20,927  146,291
 ====  ========  ===================  ========  =========  ======  ========  ======  ======  =======
 
 Run 03's area is the placed design area (46,950 um2) less the macros. Runs 04,
@@ -24,5 +25,6 @@ Run 03's area is the placed design area (46,950 um2) less the macros. Runs 04,
 05 and 06 count the placed cells with taps, ties and repair buffers, run 04 the
 synthesized cells.
 
-Records: 01-lane-count.rst, 02-coarse-start.rst, 03-default-mapping.rst,
-04-delay-mapping.rst, 05-pipelined.rst, 06-slvt-repair.rst.
+Run 07 gives sign-off's extracted slack (hold at FF, shift mode worst) and
+the routed cell area with taps. Records: 01-lane-count.rst, 02-coarse-start.rst, 03-default-mapping.rst,
+04-delay-mapping.rst, 05-pipelined.rst, 06-slvt-repair.rst, 07-first-full-pass.rst.

@@ -7,49 +7,57 @@ up to 512 pixels. It takes one pixel per cycle from the stripe-fetch DMA and
 returns YCbCr 4:2:2 to the tone mapper. The block is built flat in ASAP7 at
 1.188 GHz with 21 SRAM macros and a black-box thermal and voltage sensor.
 
-![Placed layout, run 06](runs/place.png)
+![Routed layout, run 07](runs/final.png)
 
-The block is **not signed off**. The RTL, testbench, constraints and the flow
-through placement exist. Clock trees, routing, GDS and the whole sign-off run
-are not done yet.
+The block is **not signed off**. Run 07 took it to a routed, filled and
+streamed layout and ran the whole sign-off on it in both modes; what failed
+stands in `signoff/pending` with its figure. The RTL is frozen at commit
+0872902, after run 07, so the frozen RTL has not been through the flow yet.
 
 ## Targets and results
 
 Figures name the run (records in `runs/`) and the commit they came from.
+Run 07 is the RTL of commit ab8490b through the flow of commit 3cdc7d7.
 
 | Target | Required | Result | Source |
 |---|---|---|---|
-| Pixel clock | 841.7 ps at SS, 5% OCV, 25 ps uncertainty | placed WNS 0.0 ps (worst slack +1.03 ps), TNS 0; trial target -42 ps | run 06, commit 57c77cb |
-| Throughput | at least 1,060 Mpixel/s | 1,111.0 Mpixel/s with two lanes | bench run `workload`, commit d9b3db0 |
-| Bench | every run passes | 11 of 11 runs pass | `signoff --only bench` in CI, commit 1c0a111 |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | `signoff --only coverage` in CI, commit 1c0a111 |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 17 of 20 (85%) | `signoff --only mutants` in CI, commit 1c0a111 |
-| Cells | about 50,000 planned | 126,360 synthesized, 136,445 placed; planned size corrected | runs 05 and 06, commits acd44d3 and 57c77cb |
-| Outline | 1.4:1 at 52% starting utilization | core 332.91 x 237.60 um at 52.00% | runs 05 and 06, floorplan check |
-| Sensor | centre at 38% / 58%, 6 um keep-out, M1 to M5 blocked | placed as required | floorplan check, run 06 |
-| SLVT share | at most 25% of cells | 135 cells, 0.1% | run 06 |
-| Hold, IR, DRC, LVS, routing | per the statement of work | not run: the flow ends at placement | |
-| Sign-off | SIGNOFF PASS | not run in whole; `--early` on the legalized global placement is PARTIAL with nothing failed | CI, commit 1c0a111 |
+| Pixel clock | 841.7 ps at SS, 5% OCV, 25 ps uncertainty | SS setup worst +13.8 ps with extracted parasitics | run 07, sign-off |
+| Hold | at SS and FF, 10 ps uncertainty | FF hold -2.5 ps (func) and -20.2 ps (shift, reset pin); the ECO that fixes it was stopped | run 07, sign-off |
+| Throughput | at least 1,060 Mpixel/s | 1,111.0 Mpixel/s with two lanes | bench run `workload`, commit 0872902 |
+| Bench | every run passes | 11 of 11 runs pass, on RTL and on both netlists | run 07 sign-off; commit 0872902 on RTL |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | `signoff --only coverage`, commit 0872902 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 17 of 20 (85%) | `signoff --only mutants`, commit 0872902 |
+| Cells | about 50,000 planned | 126,360 synthesized, 146,291 routed (10,902 taps, 7,285 hold buffers, 2,055 clock buffers); planned size corrected | run 07 |
+| Outline | 1.4:1 at 52% starting utilization | core 332.91 x 237.60 um, die 337.23 x 241.92 um, 52.00% | run 07, `check-layout` |
+| Sensor | centre at 38% / 58%, 6 um keep-out, no M1 to M5 over it | placed and routed as required | run 07, `check-layout` |
+| SLVT share | at most 25% of cells | 991 of 146,291 (0.68%) | run 07, `check-layout` |
+| Layers | signals on M1 to M7 | none above M7 | run 07, `check-layout` and sign-off routing |
+| Routing | no DRC marker | 3 M4 spacing markers at abutted SRAMs; the floorplan now spaces them | run 07 |
+| Static IR | 2.5% per rail, 1% at the sensor's pins | sign-off ir passes on both rails; sensor pins 1.10 mV (0.16%) VDD, 2.17 mV (0.31%) VSS | run 07 |
+| Sensor interface | positive slack at every corner | not run yet | run 07, `check-sensor-timing` |
+| Sign-off | SIGNOFF PASS | whole run on run 07 unfinished when recorded; 22 checks passed, none failed but on pending rows | run 07 |
 
 ## Status
 
-Done: the specification with the review's fixes and a second review's
-cases, a bit-exact reference model with its tests, the RTL of every unit at
-full size with all 21 SRAMs and the sensor, the self-checking bench from the
-specification, the sensor's views, constraints for both modes, and the flow
-through placement with a designed floorplan and power grid.
+Done: the specification with the review's fixes, a bit-exact reference
+model, the RTL at full size with all 21 SRAMs and the sensor, the
+self-checking bench, the sensor's views, constraints for both modes, and the
+flow from synthesis to GDS: scan stitching by location, clock trees with the
+SRAMs on the register tree, routing on M2 to M7, an ECO stage on extracted
+parasitics, fill and a KLayout stream. `make signoff` runs the whole sign-off
+and the project's own checks.
 
-Open:
+Open (details in `signoff/pending` and `runs/07-first-full-pass.rst`):
 
-- setup at placement is met with only 1 ps of margin (run 06), in the
-  coarse lane's radix-4 divider step and the level-1 averaging, which leaves
-  nothing for the clock tree;
-- scan chains are swapped to scan flops but not stitched;
-- clock trees, routing, GDS, the hand-off views and the whole sign-off run
-  are not done, so every check that needs them is listed in
-  `signoff/pending`;
-- the block is about 2.5 times the planned 50,000 cells; the specification
-  derives the corrected size (section Sizes and margins).
+- hold at FF misses by 2.5 ps and, in shift, by 20.2 ps at the pixel reset
+  pin: run 07's ECO was stopped before its reroute finished;
+- 3 routing markers at abutted SRAMs, fixed in the floorplan but not rerun;
+- rtl, routing, DRC and the slack and clock checks of run 07's sign-off
+  had not finished when it was recorded, so the sensor timing check has
+  not run;
+- the four-state check failed on run 07 (output flags and scan_out), fixed
+  in the frozen RTL and the stitching, which have not been through the flow;
+- the block is about 2.9 times the planned 50,000 cells.
 
 ## Using the repository
 
@@ -65,13 +73,32 @@ The test command, which CI runs, is:
 
 It runs the model's tests, checks that the committed bench cases match their
 generator, checks the sensor's views, runs `signoff run signoff/dnr.toml
---only lock,design,bench,coverage,mutants`, takes the flow through global placement, runs
-`signoff run --early` on that database and holds it to the floorplan and
-scan targets.
+--only lock,design,bench,coverage,mutants`, takes the flow through global
+placement, runs `signoff run --early` on that database, holds it to the
+floorplan and scan targets, and holds the committed bump sources to the
+power grid.
+
+The own checks that `make signoff` runs after sign-off, each seen to fail
+once on a broken input, cover what sign-off does not measure:
+
+| Target | Check |
+|---|---|
+| `check-layout` | utilization as the plan counts it, the sensor's keep-out and layer rule, the SLVT share |
+| `check-sensor-ir` | static drop at the sensor's supply pins, from sign-off's `ir/VDD.voltage.csv` and `ir/VSS.voltage.csv` |
+| `check-sensor-timing` | the sensor views' figures, and setup and hold slack on its paths at SS, TT and FF with sign-off's parasitics |
+| `check-scan-shift` | Icarus shift simulation of all 16 chains on the final netlist |
+| `check-xstate` | four-state Icarus simulation: no control output unknown after reset |
+| `bumps-check` | the bump sources match the power grid |
+
+The SDC sets no clock-path slew limit, so no own clock slew check is run;
+sign-off's `clocks` check judges the clock-pin slew at typical.
 
 | Command | What it does |
 |---|---|
 | `make synth`, `floorplan`, `scan`, `pdn`, `global-place`, `place` | one stage of the flow, each leaving `build/dnr/STAGE.odb` |
+| `make stitch`, `cts`, `global-route`, `detail-route`, `eco`, `final`, `gds` | the stages after placement, ending in `build/dnr/final.gds` |
+| `make signoff` | builds to GDS, runs `signoff run signoff/dnr.toml` and the own checks, and records its running time |
+| `make bumps` | regenerates the bump sources of the drop analysis from the power grid |
 | `make synth-modules` | cell counts per module |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
