@@ -1,6 +1,7 @@
 set corners {slow fast}
 set flavors {LVT SLVT}
 source flow/platform.tcl
+source flow/timing.tcl
 
 read_db $build/stitch.odb
 prepare_design
@@ -137,24 +138,14 @@ foreach line $report_lines {
 # The constraints are read again with the tree built, so that the port
 # budgets count from the registers' real mean clock arrival.
 set ::clock_tree_built 1
-read_constraints constraints/dnr_func.sdc
+read_mode constraints/dnr_func.sdc
 estimate_parasitics -placement
 detailed_placement
 
 # TIMING REPAIR
-# Setup at the slow corner first, then hold at both corners, in each mode
-# with its own constraints: functional mode, then scan shift, whose QN to SI
-# paths exist only there. The HB delay cells are allowed for hold only.
+# In both modes (flow/timing.tcl).
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -setup_margin 5
-
-set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
-read_constraints constraints/dnr_shift.sdc
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
-set_dont_use $hold_cells
-read_constraints constraints/dnr_func.sdc
+repair_modes 5 10 20
 
 detailed_placement
 optimize_mirroring
@@ -173,42 +164,11 @@ check_constrained
 write_stage cts
 
 estimate_parasitics -placement
-set slack_file [open $build/reports/cts_slack.txt w]
-foreach corner $corners {
-  report_checks -scenes $corner -path_delay max -group_path_count 5 -format end > $build/reports/cts_setup_end_$corner.txt
-  report_checks -scenes $corner -path_delay min -group_path_count 5 -format end > $build/reports/cts_hold_end_$corner.txt
-  puts $slack_file [format "%-5s setup %8.2f ps  hold %8.2f ps" $corner \
-    [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
-}
-close $slack_file
-report_tns >> $build/reports/cts_slack.txt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/reports/cts_setup.txt
+stage_reports cts
 report_clock_skew > $build/reports/cts_skew.txt
 report_clock_latency >> $build/reports/cts_skew.txt
-
-set counts [dict create clock_buffers 0 hold_buffers 0 slvt 0 cells 0]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  dict incr counts cells
-  if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
-    dict incr counts clock_buffers
-  }
-  if {[string match hold* [$inst getName]]} {
-    dict incr counts hold_buffers
-  }
-  if {[string match *_ASAP7_75t_SL $master]} {
-    dict incr counts slvt
-  }
-}
-set report [open $build/reports/cts_cells.txt w]
-dict for {kind count} $counts {
-  puts $report [format "%-14s %7d" $kind $count]
-}
+set report [open $build/reports/cts_sram_clocks.txt w]
 foreach line $report_lines {
   puts $report $line
 }
 close $report
-puts "cts: $counts"

@@ -1,12 +1,14 @@
 set corners {slow fast}
 set flavors {LVT SLVT}
 source flow/platform.tcl
+source flow/timing.tcl
 
 read_db $build/detail_route.odb
 prepare_design
 set ::clock_tree_built 1
-read_constraints constraints/dnr_func.sdc
+read_mode constraints/dnr_func.sdc
 set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M2-M7
 
 # EXTRACTED PARASITICS
 # The same extraction serves both corners.
@@ -14,43 +16,31 @@ foreach corner $corners {
   read_spef -corner $corner $build/detail_route.spef
 }
 
-proc slack_report {name} {
-  global build corners
-  set report [open $build/reports/$name.txt w]
-  foreach corner $corners {
-    puts $report [format "%-5s setup %8.2f ps  hold %8.2f ps" $corner \
-      [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
-  }
-  close $report
+# Worst slack before the repair, in both modes at both corners.
+set before_rows [mode_slacks]
+set report [open $build/reports/eco_before_slack.txt w]
+set setup_slack 1e30
+set hold_slack 1e30
+foreach row $before_rows {
+  lassign $row mode corner setup hold
+  puts $report [format "%-5s %-5s setup %8.2f ps  hold %8.2f ps" $mode $corner $setup $hold]
+  set setup_slack [expr {min($setup_slack, $setup)}]
+  set hold_slack [expr {min($hold_slack, $hold)}]
 }
-
-set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-slack_report eco_before_func
-set setup_slack [sta::worst_slack -max]
-set hold_slack [sta::worst_slack -min]
-read_constraints constraints/dnr_shift.sdc
-slack_report eco_before_shift
-set shift_hold_slack [sta::worst_slack -min]
-read_constraints constraints/dnr_func.sdc
-puts [format "eco: routed setup %.2f ps, hold %.2f ps, shift hold %.2f ps" $setup_slack $hold_slack $shift_hold_slack]
+close $report
+puts [format "eco: routed worst setup %.2f ps, hold %.2f ps over both modes" $setup_slack $hold_slack]
 
 # REPAIR
 # Only when the routed database misses. Every cell that is added, resized or
 # moved loses the wires of its nets, which are routed again.
-if {$setup_slack < 0 || $hold_slack < 0 || $shift_hold_slack < 0} {
+if {$setup_slack < 0 || $hold_slack < 0} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 
   global_route -start_incremental
-  repair_timing -setup -repair_tns 100
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-  read_constraints constraints/dnr_shift.sdc
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-  read_constraints constraints/dnr_func.sdc
-  set_dont_use $hold_cells
+  repair_modes 0 5 5
   detailed_placement
 
   set touched [dict create]

@@ -80,10 +80,10 @@ PDN_INPUTS := $(DNR_BUILD)/scan.odb flow/platform.tcl flow/pdn.tcl
 GLOBAL_PLACE_INPUTS := $(DNR_BUILD)/pdn.odb flow/platform.tcl flow/global_place.tcl constraints/dnr_func.sdc
 PLACE_INPUTS := $(DNR_BUILD)/global_place.odb flow/platform.tcl flow/place.tcl flow/picture.py constraints/dnr_func.sdc
 STITCH_INPUTS := $(DNR_BUILD)/place.odb flow/platform.tcl flow/stitch.tcl constraints/dnr_func.sdc
-CTS_INPUTS := $(DNR_BUILD)/stitch.odb flow/platform.tcl flow/cts.tcl constraints/dnr_func.sdc constraints/dnr_shift.sdc $(SENSOR_LIB_FF)
-GLOBAL_ROUTE_INPUTS := $(DNR_BUILD)/cts.odb flow/platform.tcl flow/global_route.tcl constraints/dnr_func.sdc constraints/dnr_shift.sdc $(SENSOR_LIB_FF)
+CTS_INPUTS := $(DNR_BUILD)/stitch.odb flow/platform.tcl flow/timing.tcl flow/cts.tcl constraints/dnr_func.sdc constraints/dnr_shift.sdc $(SENSOR_LIB_FF)
+GLOBAL_ROUTE_INPUTS := $(DNR_BUILD)/cts.odb flow/platform.tcl flow/timing.tcl flow/global_route.tcl constraints/dnr_func.sdc constraints/dnr_shift.sdc $(SENSOR_LIB_FF)
 DETAIL_ROUTE_INPUTS := $(DNR_BUILD)/global_route.odb flow/platform.tcl flow/detail_route.tcl
-ECO_INPUTS := $(DNR_BUILD)/detail_route.odb flow/platform.tcl flow/extract.tcl flow/eco.tcl constraints/dnr_func.sdc constraints/dnr_shift.sdc $(SENSOR_LIB_FF)
+ECO_INPUTS := $(DNR_BUILD)/detail_route.odb flow/platform.tcl flow/timing.tcl flow/extract.tcl flow/eco.tcl constraints/dnr_func.sdc constraints/dnr_shift.sdc $(SENSOR_LIB_FF)
 FINAL_INPUTS := $(DNR_BUILD)/eco.odb flow/platform.tcl flow/final.tcl flow/picture.py constraints/dnr_func.sdc
 GDS_INPUTS := $(DNR_BUILD)/final.def flow/stream.py $(SENSOR_LEF)
 

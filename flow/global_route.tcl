@@ -1,6 +1,7 @@
 set corners {slow fast}
 set flavors {LVT SLVT}
 source flow/platform.tcl
+source flow/timing.tcl
 
 read_db $build/cts.odb
 prepare_design
@@ -30,14 +31,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion_repair.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin 5
-set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
-read_constraints constraints/dnr_shift.sdc
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
-set_dont_use $hold_cells
-read_constraints constraints/dnr_func.sdc
+repair_modes 5 10 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion_timing.rpt
@@ -58,14 +52,4 @@ check_constrained
 write_stage global_route
 
 estimate_parasitics -global_routing
-set slack_file [open $build/reports/global_route_slack.txt w]
-foreach corner $corners {
-  report_checks -scenes $corner -path_delay max -group_path_count 5 -format end > $build/reports/global_route_setup_end_$corner.txt
-  report_checks -scenes $corner -path_delay min -group_path_count 5 -format end > $build/reports/global_route_hold_end_$corner.txt
-  puts $slack_file [format "%-5s setup %8.2f ps  hold %8.2f ps" $corner \
-    [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
-}
-close $slack_file
-report_tns >> $build/reports/global_route_slack.txt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/reports/global_route_setup.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/global_route_electrical.txt
+stage_reports global_route

@@ -1,0 +1,112 @@
+# TIMING IN BOTH MODES
+# The stages from the clock tree on repair and report timing in functional
+# mode and in scan shift. OpenSTA adds the constraints of each SDC it reads
+# to those already loaded, so a mode's exceptions would stay in force in the
+# other: the functional SDC's hold false paths from the reset pins would hide
+# the shift-mode hold paths from those pins. Clocks, port delays, loads,
+# derates and case values are set again by each SDC on the same objects;
+# the exceptions are removed before each read, and none may be left.
+
+proc read_mode {sdc} {
+  global build
+  if {[llength [all_clocks]] > 0} {
+    # Every exception in the two SDCs starts at a port, a clock or a
+    # register.
+    unset_path_exceptions -from [all_inputs]
+    unset_path_exceptions -from [all_clocks]
+    unset_path_exceptions -from [all_registers -cells]
+    set written $build/reports/exceptions_cleared.sdc
+    write_sdc -no_timestamp $written
+    set file [open $written]
+    set left [regexp -all -line {^\s*set_(false_path|max_delay|min_delay|multicycle_path)\M} [read $file]]
+    close $file
+    if {$left} {
+      error "read_mode: $left path exceptions left before reading $sdc"
+    }
+  }
+  read_constraints $sdc
+}
+
+# REPAIR
+# Setup at the slow corner in functional mode, then hold at both corners in
+# functional mode and in scan shift, whose QN to SI paths and reset-pin
+# paths exist only there. The HB delay cells are allowed for hold only. The
+# session ends in functional mode.
+proc hold_cells {} {
+  return [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+}
+
+proc repair_modes {setup_margin hold_margin buffer_percent} {
+  read_mode constraints/dnr_func.sdc
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+  unset_dont_use [hold_cells]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
+  read_mode constraints/dnr_shift.sdc
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
+  set_dont_use [hold_cells]
+  read_mode constraints/dnr_func.sdc
+}
+
+# Worst slack of each corner in each mode, as {mode corner setup hold}.
+proc mode_slacks {} {
+  set rows {}
+  foreach mode {func shift} {
+    read_mode constraints/dnr_$mode.sdc
+    foreach corner $::corners {
+      lappend rows [list $mode $corner [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+    }
+  }
+  read_mode constraints/dnr_func.sdc
+  return $rows
+}
+
+# REPORTS
+# A stage's slack in both modes, its worst paths in functional mode, and
+# its cell counts. The checkpoint is written before, so that a report can
+# never cost the stage.
+proc stage_reports {stage} {
+  global build
+  set rows [mode_slacks]
+  set slack_file [open $build/reports/${stage}_slack.txt w]
+  foreach row $rows {
+    lassign $row mode corner setup hold
+    puts $slack_file [format "%-5s %-5s setup %8.2f ps  hold %8.2f ps" $mode $corner $setup $hold]
+  }
+  close $slack_file
+  foreach mode {shift func} {
+    read_mode constraints/dnr_$mode.sdc
+    foreach corner $::corners {
+      report_checks -scenes $corner -path_delay max -group_path_count 5 -format end > $build/reports/${stage}_${mode}_setup_end_$corner.txt
+      report_checks -scenes $corner -path_delay min -group_path_count 5 -format end > $build/reports/${stage}_${mode}_hold_end_$corner.txt
+    }
+  }
+  report_tns >> $build/reports/${stage}_slack.txt
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/reports/${stage}_setup.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${stage}_electrical.txt
+
+  set counts [dict create cells 0 clock_buffers 0 hold_buffers 0 slvt 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    dict incr counts cells
+    set name [$inst getName]
+    if {[string match clkbuf* $name] || [string match clkload* $name]} {
+      dict incr counts clock_buffers
+    }
+    if {[string match hold* $name]} {
+      dict incr counts hold_buffers
+    }
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      dict incr counts slvt
+    }
+  }
+  set report [open $build/reports/${stage}_cells.txt w]
+  dict for {kind count} $counts {
+    puts $report [format "%-14s %7d" $kind $count]
+  }
+  close $report
+  puts "$stage: $counts"
+  return $rows
+}
