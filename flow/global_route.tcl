@@ -23,7 +23,9 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/g
 
 # REPAIR WITH ROUTED WIRE ESTIMATES
 # As at the clock tree, hold is repaired in each mode with its own
-# constraints and the HB delay cells allowed.
+# constraints and the HB delay cells allowed. The hold margin is 20 ps:
+# in run 07, after a margin of 10 ps here, detailed routing left the fast
+# corner's worst hold at -2.5 ps.
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
@@ -31,7 +33,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion_repair.rpt
 
 estimate_parasitics -global_routing
-repair_modes 5 10 20
+repair_modes 5 20 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion_timing.rpt
