@@ -38,9 +38,61 @@ Sensor                                 one VDD and one VSS bump within
                                        10 um of its supply pins
 =====================================  ===================================
 
+Hand-off views
+==============
+
+``make gds`` streams the layout to ``build/dnr/final.gds``. ``make views``
+writes the other views from the final database (``build/dnr/final.odb``)
+into ``build/dnr/views/``. ``DNR_VIEWS_DB`` and ``DNR_VIEWS_DIR`` point it at
+another database and folder.
+
+=================  ==========================================================
+File               Contents
+=================  ==========================================================
+dnr.lef            Abstract (``write_abstract_lef``): every signal pin, VDD
+                   and VSS on M9, and an obstruction over the whole block on
+                   every layer that carries a shape
+dnr.v              Netlist without fill and tap cells, with the SRAMs and
+                   the sensor
+dnr.spef           Parasitics extracted with the kit's rules
+                   (``rcx_patterns.rules``)
+dnr_slow.lib       Timing model of functional mode at SS
+dnr_typical.lib    Timing model of functional mode at TT
+dnr_fast.lib       Timing model of functional mode at FF
+dnr_func.sdc       Constraints of functional mode
+dnr_shift.sdc      Constraints of scan shift
+=================  ==========================================================
+
+The obstructions cover M1 to M9, so no wire of the chip crosses the block.
+The one on M9 overlaps the supply pins, which are reached from above.
+
+The timing models are written by OpenSTA (``write_timing_model``) from the
+netlist with the extracted parasitics and the functional constraints, with
+the clock tree built. Their arcs count from the clock ports, so they include
+the block's own clock tree. ``scan_en`` and ``test_mode`` are held low in
+functional mode and have no arcs, and VDD and VSS appear as input pins
+without arcs. Each corner is written in a session of its own with only that
+corner's Liberty loaded. With several corners loaded, the fast model gets
+the clock-to-output arcs of the slow corner, which would hide hold misses at
+the top. The kit gives the SRAMs only a typical view, which all three models
+use, so their SRAM paths at SS and FF are estimates.
+
+The constraints drive every input with ``BUFx4_ASAP7_75t_L``.
+``write_timing_model`` would count that driver into every arc from the clock
+ports, so the models are written from a copy of the functional constraints
+without it. Chip integration puts its own drivers on the ports.
+
+The project's constraints source a file of the sign-off tool, which sets
+the port budgets against the registers' mean clock arrival. The hand-off
+constraints are written back by OpenSTA after reading them with the tree
+built, so they are plain SDC. Port delays refer to the clock pin of the
+register nearest that mean (``-reference_pin``). Times are in ps and
+capacitances in fF, as in the kit's Liberty, since the file has no
+``set_units``.
+
 Status
 ======
 
-The block is not signed off. The hand-off views (GDS, LEF, Liberty model,
-netlist and SPEF) are not built yet. The constraints of both modes are in
+The block is not signed off. The hand-off views have not yet been written
+from a routed database. The constraints of both modes are in
 ``constraints/``, and the sensor's views in ``views/``.

@@ -43,7 +43,7 @@ $(DNR_BUILD)/lib/%.lib: $(LIB_DIR)/%.lib
 OPENROAD_RUN = openroad -no_init -no_splash -threads $(DNR_THREADS) -exit
 TIMED = /usr/bin/time -f %e -o $(DNR_BUILD)/logs/$(1).seconds
 
-.PHONY: synth synth-modules floorplan scan pdn global-place place stitch cts global-route detail-route eco final gds flow-clean FORCE
+.PHONY: synth synth-modules floorplan scan pdn global-place place stitch cts global-route detail-route eco final gds views flow-clean FORCE
 
 synth: $(DNR_BUILD)/synth.v
 synth-modules: $(DNR_BUILD)/reports/synth_modules.txt
@@ -164,3 +164,66 @@ FORCE:
 
 flow-clean:
 	rm -rf $(DNR_BUILD)
+
+# VIEWS
+# The hand-off views are written from the final database into views/. Both
+# can be pointed elsewhere, for example at an earlier database.
+DNR_VIEWS_DB ?= $(DNR_BUILD)/final.odb
+DNR_VIEWS_DIR ?= $(DNR_BUILD)/views
+SENSOR_LIB_TT := $(subst _ss.lib,_tt.lib,$(SENSOR_LIB_SS))
+export DNR_VIEWS_DB DNR_VIEWS_DIR
+
+VIEWS_SPEF := $(DNR_VIEWS_DIR)/dnr.spef
+VIEWS_SDC := $(DNR_VIEWS_DIR)/dnr_func.sdc $(DNR_VIEWS_DIR)/dnr_shift.sdc
+VIEWS_LIBERTY := $(DNR_VIEWS_DIR)/dnr_slow.lib $(DNR_VIEWS_DIR)/dnr_typical.lib $(DNR_VIEWS_DIR)/dnr_fast.lib
+
+views: $(DNR_VIEWS_DIR)/dnr.lef $(DNR_VIEWS_DIR)/dnr.v $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_LIBERTY)
+
+# The timing models are written without the SDC's input drivers, because
+# write_timing_model counts the clock port's driver into every arc. Chip
+# integration puts its own drivers on the ports.
+VIEWS_MODEL_SDC := $(DNR_BUILD)/dnr_func_undriven.sdc
+
+$(VIEWS_MODEL_SDC): constraints/dnr_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell ' $< > $@
+	@if grep -q set_driving_cell $@; then echo "$@: set_driving_cell left in"; rm $@; exit 1; fi
+
+VIEWS_ABSTRACT_INPUTS := $(DNR_VIEWS_DB) flow/views_abstract.tcl
+VIEWS_SPEF_INPUTS := $(DNR_VIEWS_DB) flow/platform.tcl flow/extract.tcl
+VIEWS_SDC_INPUTS := $(DNR_VIEWS_DB) $(VIEWS_SPEF) flow/platform.tcl flow/views_sdc.tcl $(SENSOR_LIB_SS) $(SENSOR_LIB_FF)
+VIEWS_LIBERTY_INPUTS := $(DNR_VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_MODEL_SDC) flow/platform.tcl flow/views_liberty.tcl
+
+$(eval $(call content_stamp,views_abstract,$(VIEWS_ABSTRACT_INPUTS),))
+$(eval $(call content_stamp,views_spef,$(VIEWS_SPEF_INPUTS),))
+$(eval $(call content_stamp,views_func,$(VIEWS_SDC_INPUTS) constraints/dnr_func.sdc,))
+$(eval $(call content_stamp,views_shift,$(VIEWS_SDC_INPUTS) constraints/dnr_shift.sdc,))
+$(eval $(call content_stamp,views_slow,$(VIEWS_LIBERTY_INPUTS) $(SENSOR_LIB_SS),))
+$(eval $(call content_stamp,views_typical,$(VIEWS_LIBERTY_INPUTS) $(SENSOR_LIB_TT),))
+$(eval $(call content_stamp,views_fast,$(VIEWS_LIBERTY_INPUTS) $(SENSOR_LIB_FF),))
+
+$(DNR_VIEWS_DIR)/dnr.lef $(DNR_VIEWS_DIR)/dnr.v &: $(STAMPS)/views_abstract.sha
+	@mkdir -p $(DNR_VIEWS_DIR) $(DNR_BUILD)/logs
+	$(call TIMED,views_abstract) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/views_abstract.log flow/views_abstract.tcl
+
+# Extracted in a session of its own, as for the ECO. OpenROAD writes no SPEF
+# where it finds no wires, as on an unrouted database, and ends without error.
+$(VIEWS_SPEF): $(STAMPS)/views_spef.sha
+	@mkdir -p $(DNR_VIEWS_DIR) $(DNR_BUILD)/logs
+	@rm -f $@
+	DNR_EXTRACT_DB=$(DNR_VIEWS_DB) DNR_EXTRACT_SPEF=$@ \
+		$(call TIMED,views_spef) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/views_spef.log flow/extract.tcl
+	@test -s $@ || { echo "$@: extraction wrote no parasitics"; exit 1; }
+
+$(VIEWS_SDC): $(DNR_VIEWS_DIR)/dnr_%.sdc: $(STAMPS)/views_%.sha
+	DNR_VIEWS_MODE=$* $(call TIMED,views_$*) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/views_$*.log flow/views_sdc.tcl
+
+# Each corner is written in a session of its own with only its own Liberty
+# loaded. The SRAMs have one view for every corner.
+VIEWS_SENSOR_LIB_slow := $(SENSOR_LIB_SS)
+VIEWS_SENSOR_LIB_typical := $(SENSOR_LIB_TT)
+VIEWS_SENSOR_LIB_fast := $(SENSOR_LIB_FF)
+
+$(VIEWS_LIBERTY): $(DNR_VIEWS_DIR)/dnr_%.lib: $(STAMPS)/views_%.sha
+	DNR_VIEWS_CORNER=$* DNR_VIEWS_SENSOR_LIB=$(VIEWS_SENSOR_LIB_$*) DNR_VIEWS_SDC=$(VIEWS_MODEL_SDC) \
+		$(call TIMED,views_$*) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/views_$*.log flow/views_liberty.tcl
