@@ -39,8 +39,21 @@ if {$hierarchical} {
 read_slang {*}$slang_args {*}$::env(DNR_RTL)
 hierarchy -check -top $top
 
+# REGISTER ARRAYS
+# Arrays of registers become flops word by word here. Generic synthesis
+# would first widen them into fewer, wider words, and the flops would then
+# carry the merged word's name instead of the RTL's entry and bit. A read
+# beyond an array's last entry returns zero.
+yosys proc
+memory_collect
+memory_map
+setundef -undriven -zero
+opt_clean
+
 # GENERIC SYNTHESIS
-synth -top $top -booth -noabc
+# State registers keep the RTL's encoding, so that every flop of the netlist
+# has a partner in the RTL.
+synth -top $top -booth -noabc -nofsm
 opt -purge
 
 # REGISTER NAMES
