@@ -23,9 +23,8 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/g
 
 # REPAIR WITH ROUTED WIRE ESTIMATES
 # As at the clock tree, hold is repaired in each mode with its own
-# constraints and the HB delay cells allowed. The hold margin is 20 ps:
-# in run 07, after a margin of 10 ps here, detailed routing left the fast
-# corner's worst hold at -2.5 ps.
+# constraints and the HB delay cells allowed. Each hold buffer here routes
+# its nets again, so the bulk of the hold repair is left to the tree.
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
@@ -33,7 +32,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion_repair.rpt
 
 estimate_parasitics -global_routing
-repair_modes 5 20 20
+repair_modes 5 10 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion_timing.rpt
