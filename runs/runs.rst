@@ -3,8 +3,8 @@ Runs
 ====
 
 Slack is setup and hold at the slow corner in func mode, with the SDC's
-derates and placement parasitics, in ps. No run has reached global routing,
-so overflow and DRC were not measured. Area is the standard-cell area at the
+derates and placement parasitics, in ps, unless a note below says
+otherwise. Area is the standard-cell area at the
 stage reached (synthesis: the synthesized cells), in um2.
 
 ====  ========  ===================  ========  =========  ======  ========  ======  ======  =======
@@ -18,6 +18,8 @@ Run   Commit    Stage reached        WNS       TNS        Hold    Overflow  DRC 
 05    acd44d3   placement            -45.9     -1,823     +13.5   not run   not run 17,384  136,524
 06    57c77cb   placement            0.0       0          +13.5   not run   not run 17,384  136,445
 07    3cdc7d7   routed, GDS          +13.8     0          -20.2   0         3 routing 20,927  146,291
+08    e5a06a7   clock tree; global   +4.7      0          +18.8   0         not run \-      133,140
+                route stopped
 ====  ========  ===================  ========  =========  ======  ========  ======  ======  =======
 
 Run 03's area is the placed design area (46,950 um2) less the macros. Runs 04,
@@ -26,5 +28,7 @@ Run 03's area is the placed design area (46,950 um2) less the macros. Runs 04,
 synthesized cells.
 
 Run 07 gives sign-off's extracted slack (hold at FF, shift mode worst) and
-the routed cell area with taps. Records: 01-lane-count.rst, 02-coarse-start.rst, 03-default-mapping.rst,
-04-delay-mapping.rst, 05-pipelined.rst, 06-slvt-repair.rst, 07-first-full-pass.rst.
+the routed cell area with taps. Run 08 gives the tree's slack with placement
+parasitics, its cell count without taps, and global routing's overflow
+before that stage was stopped. Records: 01-lane-count.rst, 02-coarse-start.rst, 03-default-mapping.rst,
+04-delay-mapping.rst, 05-pipelined.rst, 06-slvt-repair.rst, 07-first-full-pass.rst, 08-frozen-rtl.rst.
