@@ -24,7 +24,8 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/g
 # REPAIR WITH ROUTED WIRE ESTIMATES
 # As at the clock tree, hold is repaired in each mode with its own
 # constraints and the HB delay cells allowed. Each hold buffer here routes
-# its nets again, so the bulk of the hold repair is left to the tree.
+# its nets again, so the bulk of the hold repair is left to the tree, and
+# what routing takes off the last few picoseconds is left to the ECO.
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
