@@ -20,6 +20,7 @@ Run   Commit    Stage reached        WNS       TNS        Hold    Overflow  DRC 
 07    3cdc7d7   routed, GDS          +13.8     0          -20.2   0         3 routing 20,927  146,291
 08    e5a06a7   clock tree; global   +4.7      0          +18.8   0         not run \-      133,140
                 route stopped
+09    f05a2a2   global route         -19.0     -124       +27.9   0         not run \-      136,234
 ====  ========  ===================  ========  =========  ======  ========  ======  ======  =======
 
 Run 03's area is the placed design area (46,950 um2) less the macros. Runs 04,
@@ -30,5 +31,6 @@ synthesized cells.
 Run 07 gives sign-off's extracted slack (hold at FF, shift mode worst) and
 the routed cell area with taps. Run 08 gives the tree's slack with placement
 parasitics, its cell count without taps, and global routing's overflow
-before that stage was stopped. Records: 01-lane-count.rst, 02-coarse-start.rst, 03-default-mapping.rst,
-04-delay-mapping.rst, 05-pipelined.rst, 06-slvt-repair.rst, 07-first-full-pass.rst, 08-frozen-rtl.rst.
+before that stage was stopped. Run 09 gives slack on global-route
+parasitics and the cell count without taps. Records: 01-lane-count.rst, 02-coarse-start.rst, 03-default-mapping.rst,
+04-delay-mapping.rst, 05-pipelined.rst, 06-slvt-repair.rst, 07-first-full-pass.rst, 08-frozen-rtl.rst, 09-kept-names.rst.

@@ -10,9 +10,11 @@ returns YCbCr 4:2:2 to the tone mapper. The block is built flat in ASAP7 at
 ![Routed layout, run 07](runs/final.png)
 
 The block is **not signed off**. Run 07 took it to a routed, filled and
-streamed layout and ran the whole sign-off on it in both modes; what failed
+streamed layout and ran most of the sign-off on it in both modes; what failed
 stands in `signoff/pending` with its figure. The RTL is frozen at commit
-0872902, after run 07, so the frozen RTL has not been through the flow yet.
+0872902. Runs 08 and 09 took the frozen RTL through the clock tree and
+global routing and changed the flow where they failed (records in `runs/`).
+The frozen RTL has not yet been routed in detail or signed off.
 
 ## Targets and results
 
@@ -21,13 +23,13 @@ Run 07 is the RTL of commit ab8490b through the flow of commit 3cdc7d7.
 
 | Target | Required | Result | Source |
 |---|---|---|---|
-| Pixel clock | 841.7 ps at SS, 5% OCV, 25 ps uncertainty | SS setup worst +13.8 ps with extracted parasitics | run 07, sign-off |
-| Hold | at SS and FF, 10 ps uncertainty | FF hold -2.5 ps (func) and -20.2 ps (shift, reset pin); the ECO that fixes it was stopped | run 07, sign-off |
+| Pixel clock | 841.7 ps at SS, 5% OCV, 25 ps uncertainty | SS setup worst +13.8 ps with extracted parasitics (run 07); -19.0 ps on global-route parasitics for the frozen RTL (run 09) | run 07, sign-off; run 09, global route |
+| Hold | at SS and FF, 10 ps uncertainty | FF hold -2.5 ps (func) and -20.2 ps (shift, reset pin); the ECO that fixes it was stopped. The flow now repairs the shift path, which it had left to a functional-mode false path | run 07, sign-off; run 08 |
 | Throughput | at least 1,060 Mpixel/s | 1,111.0 Mpixel/s with two lanes | bench run `workload`, commit 0872902 |
 | Bench | every run passes | 11 of 11 runs pass, on RTL and on both netlists | run 07 sign-off; commit 0872902 on RTL |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | `signoff --only coverage`, commit 0872902 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 17 of 20 (85%) | `signoff --only mutants`, commit 0872902 |
-| Cells | about 50,000 planned | 126,360 synthesized, 146,291 routed (10,902 taps, 7,285 hold buffers, 2,055 clock buffers); planned size corrected | run 07 |
+| Cells | about 50,000 planned | 126,360 synthesized, 146,291 routed (10,902 taps, 7,285 hold buffers, 2,055 clock buffers) in run 07; frozen RTL 125,731 synthesized, 136,234 at global route without taps (run 09); planned size corrected | runs 07 and 09 |
 | Outline | 1.4:1 at 52% starting utilization | core 332.91 x 237.60 um, die 337.23 x 241.92 um, 52.00% | run 07, `check-layout` |
 | Sensor | centre at 38% / 58%, 6 um keep-out, no M1 to M5 over it | placed and routed as required | run 07, `check-layout` |
 | SLVT share | at most 25% of cells | 991 of 146,291 (0.68%) | run 07, `check-layout` |
@@ -47,16 +49,18 @@ SRAMs on the register tree, routing on M2 to M7, an ECO stage on extracted
 parasitics, fill and a KLayout stream. `make signoff` runs the whole sign-off
 and the project's own checks.
 
-Open (details in `signoff/pending` and `runs/07-first-full-pass.rst`):
+Open (details in `signoff/pending` and the run records):
 
-- hold at FF misses by 2.5 ps and, in shift, by 20.2 ps at the pixel reset
-  pin: run 07's ECO was stopped before its reroute finished;
-- 3 routing markers at abutted SRAMs, fixed in the floorplan but not rerun;
-- rtl, routing, DRC and the slack and clock checks of run 07's sign-off
-  had not finished when it was recorded, so the sensor timing check has
-  not run;
-- the four-state check failed on run 07 (output flags and scan_out), fixed
-  in the frozen RTL and the stitching, which have not been through the flow;
+- the frozen RTL has not been routed in detail, so routing, DRC, slack,
+  clocks and the own checks on its final netlist have not run;
+- run 07's hold misses at FF (2.5 ps in func, 20.2 ps in shift);
+- 3 routing markers at abutted SRAMs in run 07, fixed in the floorplan but
+  not rerouted;
+- sign-off's rtl check failed on run 08's netlist, because synthesis had
+  merged register-array entries; synthesis now keeps them, and rtl passes on
+  a floorplan database of the new netlist;
+- the hand-off views (`make views`) have been written from a placed
+  database only;
 - the block is about 2.9 times the planned 50,000 cells.
 
 ## Using the repository
@@ -98,6 +102,7 @@ sign-off's `clocks` check judges the clock-pin slew at typical.
 | `make synth`, `floorplan`, `scan`, `pdn`, `global-place`, `place` | one stage of the flow, each leaving `build/dnr/STAGE.odb` |
 | `make stitch`, `cts`, `global-route`, `detail-route`, `eco`, `final`, `gds` | the stages after placement, ending in `build/dnr/final.gds` |
 | `make signoff` | builds to GDS, runs `signoff run signoff/dnr.toml` and the own checks, and records its running time |
+| `make views` | the hand-off views from the final database: LEF, netlist, SPEF, Liberty at SS, TT and FF, and the SDC of each mode (`doc/integration.rst`) |
 | `make bumps` | regenerates the bump sources of the drop analysis from the power grid |
 | `make synth-modules` | cell counts per module |
 | `make cases` | regenerates `tests/cases/` from the reference model |
