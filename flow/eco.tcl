@@ -18,16 +18,14 @@ foreach corner $corners {
 
 # Worst slack before the repair, in both modes at both corners.
 set before_rows [mode_slacks]
-set report [open $build/reports/eco_before_slack.txt w]
+write_slacks $build/reports/eco_before_slack.txt $before_rows
 set setup_slack 1e30
 set hold_slack 1e30
 foreach row $before_rows {
   lassign $row mode corner setup hold
-  puts $report [format "%-5s %-5s setup %8.2f ps  hold %8.2f ps" $mode $corner $setup $hold]
   set setup_slack [expr {min($setup_slack, $setup)}]
   set hold_slack [expr {min($hold_slack, $hold)}]
 }
-close $report
 puts [format "eco: routed worst setup %.2f ps, hold %.2f ps over both modes" $setup_slack $hold_slack]
 
 # REPAIR

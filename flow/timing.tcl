@@ -48,16 +48,31 @@ proc repair_modes {setup_margin hold_margin buffer_percent} {
 }
 
 # Worst slack of each corner in each mode, as {mode corner setup hold}.
-proc mode_slacks {} {
+# With a stage name, each mode's worst endpoints are written too. The
+# session ends in functional mode.
+proc mode_slacks {{stage ""}} {
+  global build
   set rows {}
-  foreach mode {func shift} {
+  foreach mode {shift func} {
     read_mode constraints/dnr_$mode.sdc
     foreach corner $::corners {
       lappend rows [list $mode $corner [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+      if {$stage ne ""} {
+        report_checks -scenes $corner -path_delay max -group_path_count 5 -format end > $build/reports/${stage}_${mode}_setup_end_$corner.txt
+        report_checks -scenes $corner -path_delay min -group_path_count 5 -format end > $build/reports/${stage}_${mode}_hold_end_$corner.txt
+      }
     }
   }
-  read_mode constraints/dnr_func.sdc
-  return $rows
+  return [lsort -index 0 $rows]
+}
+
+proc write_slacks {path rows} {
+  set file [open $path w]
+  foreach row $rows {
+    lassign $row mode corner setup hold
+    puts $file [format "%-5s %-5s setup %8.2f ps  hold %8.2f ps" $mode $corner $setup $hold]
+  }
+  close $file
 }
 
 # REPORTS
@@ -66,20 +81,7 @@ proc mode_slacks {} {
 # never cost the stage.
 proc stage_reports {stage} {
   global build
-  set rows [mode_slacks]
-  set slack_file [open $build/reports/${stage}_slack.txt w]
-  foreach row $rows {
-    lassign $row mode corner setup hold
-    puts $slack_file [format "%-5s %-5s setup %8.2f ps  hold %8.2f ps" $mode $corner $setup $hold]
-  }
-  close $slack_file
-  foreach mode {shift func} {
-    read_mode constraints/dnr_$mode.sdc
-    foreach corner $::corners {
-      report_checks -scenes $corner -path_delay max -group_path_count 5 -format end > $build/reports/${stage}_${mode}_setup_end_$corner.txt
-      report_checks -scenes $corner -path_delay min -group_path_count 5 -format end > $build/reports/${stage}_${mode}_hold_end_$corner.txt
-    }
-  }
+  write_slacks $build/reports/${stage}_slack.txt [mode_slacks $stage]
   report_tns >> $build/reports/${stage}_slack.txt
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/reports/${stage}_setup.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${stage}_electrical.txt
@@ -108,5 +110,4 @@ proc stage_reports {stage} {
   }
   close $report
   puts "$stage: $counts"
-  return $rows
 }
