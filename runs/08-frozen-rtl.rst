@@ -91,6 +91,13 @@ as one-hot. With ``synth -nofsm`` as well, every rtl item passed (378 s, on
 the floorplan database, scan not yet inserted). The new netlist has 125,731
 cells and 23,958 flops.
 
+Mapping the arrays this early leaves the read multiplexers of entries
+beyond an array's end undriven (268 warnings, all of them on those
+multiplexers), and synthesis ties every undriven net to zero at that point.
+An undriven net of the RTL would then be tied as well and would not show in
+sign-off's structure check. Limiting the tie to the read multiplexers gave
+a different netlist (125,867 cells), which has not been checked yet.
+
 Not done in this run
 ====================
 
