@@ -231,6 +231,7 @@ lappend gate_lines "$removed cells of the gates' own tree removed"
 # early by more than half a BUFx6f (about 20 ps) gets as many of them as
 # make up the difference ahead of its clock pin.
 set step 20.0
+set delay_cell [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 for {set pass 0} {$pass <= 5} {incr pass} {
   estimate_parasitics -placement
   set free_arrival [mean_arrival $free]
@@ -254,13 +255,20 @@ for {set pass 0} {$pass <= 5} {incr pass} {
         incr changed
       }
     } elseif {$offset < -$step / 2} {
+      # Edited in the database, as the taps are: estimate_parasitics stops
+      # with EST-0104 after insert_buffer has changed a clock net.
       set clock_pin [$gate findITerm CLK]
       lassign [$gate getLocation] x y
       for {set count [expr {round(-$offset / $step)}]} {$count > 0} {incr count -1} {
-        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets [[$clock_pin getNet] getName]] \
-          -load_pins [get_pins $name/CLK] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-          -buffer_name clkbuf_gate_$index -net_name clknet_gate_$index
-        [$clock_pin getNet] setSigType CLOCK
+        set delay [odb::dbInst_create $block $delay_cell clkbuf_gate_$index]
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        [$delay findITerm A] connect [$clock_pin getNet]
+        set net [odb::dbNet_create $block clknet_gate_$index]
+        $net setSigType CLOCK
+        [$delay findITerm Y] connect $net
+        $clock_pin disconnect
+        $clock_pin connect $net
         incr index
       }
       incr changed
