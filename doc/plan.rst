@@ -819,9 +819,22 @@ kit's technology LEF has no antenna rules, so antenna repair finds nothing,
 and the step stays in the flow so that a LEF with rules is obeyed.
 
 The ECO stage reads parasitics extracted from the routed database in a
-session of its own, because extraction drops the router's patches. Where
-setup or hold misses in either mode, it repairs timing, removes the wires of
-every net of a cell that was added, resized or moved, and routes them again.
+session of its own, because extraction drops the router's patches. It first
+swaps LVT cells of failing paths for their SLVT twins, which changes no
+wire. Where setup or hold still misses in either mode, it repairs timing,
+removes the wires of every net of a cell that was added, resized or moved,
+and routes them again. Every other net is held as special wiring while the
+router runs, so that no untouched tile is routed again. The router reads a
+special wire as a centre line and extends it by half its width at each end,
+so each held box is drawn that much shorter, or held wires would reach past
+their via enclosures and hide corner spacing from the router.
+
+A fix pass then runs the router's own check, in 20 um windows, over every
+net that the ECO routed. The nets of each marker are routed again with their
+neighbours left as ordinary nets, and the windows are checked again, for at
+most three rounds. Markers found before any round of the pass form a
+baseline that the pass leaves alone. The slack after the ECO comes from a
+new extraction of the final wires.
 The final stage fills every row with plain fill cells and writes the
 database, DEF and netlist, and KLayout streams the GDS from the DEF with the
 kit's cell layouts. The SRAMs and the sensor have no layout in the kit and

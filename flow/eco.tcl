@@ -3,6 +3,7 @@ set flavors {LVT SLVT}
 source flow/platform.tcl
 source flow/slvt_flops.tcl
 source flow/timing.tcl
+source flow/eco_wires.tcl
 
 read_db $build/detail_route.odb
 prepare_design
@@ -154,139 +155,7 @@ foreach row $swapped_rows {
   }
 }
 
-# A box of a master, as placed.
-proc placed_box {inst box} {
-  lassign [$inst getLocation] x y
-  set master [$inst getMaster]
-  set width [$master getWidth]
-  set height [$master getHeight]
-  set x0 [$box xMin]
-  set y0 [$box yMin]
-  set x1 [$box xMax]
-  set y1 [$box yMax]
-  switch [$inst getOrient] {
-    R0 { return [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]] }
-    MX { return [list [expr {$x + $x0}] [expr {$y + $height - $y1}] [expr {$x + $x1}] [expr {$y + $height - $y0}]] }
-    MY { return [list [expr {$x + $width - $x1}] [expr {$y + $y0}] [expr {$x + $width - $x0}] [expr {$y + $y1}]] }
-    R180 { return [list [expr {$x + $width - $x1}] [expr {$y + $height - $y1}] [expr {$x + $width - $x0}] [expr {$y + $height - $y0}]] }
-  }
-  error "placed_box: [$inst getName] is in [$inst getOrient]"
-}
-
-# The pins of a net that its wire does not reach, after wire, pins and ports
-# are joined where they touch on a layer; a via joins its layers. A net whose
-# wire reaches every pin gives an empty list.
-proc open_pins {net} {
-  set rects {}
-  set node 0
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set itr [odb::new_dbWirePathItr]
-    set path [odb::new_dbWirePath]
-    set shape_path [odb::new_dbWirePathShape]
-    $itr begin $wire
-    while {[$itr getNextPath $path]} {
-      while {[$itr getNextShape $shape_path]} {
-        set shape [odb::dbWirePathShape_shape_get $shape_path]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set point [odb::dbWirePathShape_point_get $shape_path]
-          set x [$point getX]
-          set y [$point getY]
-          foreach box [$via getBoxes] {
-            lappend rects [list $node [[$box getTechLayer] getName] \
-              [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-          }
-        } else {
-          lappend rects [list $node [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-        incr node
-      }
-    }
-  }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] ne "NULL"} {
-          lappend rects [list $node [[$box getTechLayer] getName] {*}[placed_box $inst $box]]
-        }
-      }
-    }
-    lappend pins $node [$inst getName]/[[$iterm getMTerm] getName]
-    incr node
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend rects [list $node [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    lappend pins $node PIN/[$bterm getName]
-    incr node
-  }
-  if {[llength $pins] < 4} {
-    return {}
-  }
-
-  # Union of touching rectangles, layer by layer, swept in x.
-  set parent {}
-  for {set i 0} {$i < $node} {incr i} {
-    lappend parent $i
-  }
-  set by_layer [dict create]
-  foreach rect $rects {
-    dict lappend by_layer [lindex $rect 1] $rect
-  }
-  dict for {layer list} $by_layer {
-    set sorted [lsort -integer -index 2 $list]
-    set count [llength $sorted]
-    for {set i 0} {$i < $count} {incr i} {
-      lassign [lindex $sorted $i] a - ax0 ay0 ax1 ay1
-      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
-        lassign [lindex $sorted $j] b - bx0 by0 bx1 by1
-        if {$bx0 > $ax1} {
-          break
-        }
-        if {$by0 > $ay1 || $by1 < $ay0} {
-          continue
-        }
-        set root_a $a
-        while {[lindex $parent $root_a] != $root_a} {
-          set root_a [lindex $parent $root_a]
-        }
-        set root_b $b
-        while {[lindex $parent $root_b] != $root_b} {
-          set root_b [lindex $parent $root_b]
-        }
-        if {$root_a != $root_b} {
-          lset parent $root_b $root_a
-        }
-      }
-    }
-  }
-  set roots {}
-  foreach {pin name} $pins {
-    while {[lindex $parent $pin] != $pin} {
-      set pin [lindex $parent $pin]
-    }
-    lappend roots $pin $name
-  }
-  set first [lindex $roots 0]
-  set open {}
-  foreach {root name} $roots {
-    if {$root != $first} {
-      lappend open $name
-    }
-  }
-  return $open
-}
-
-set after_rows $swapped_rows
+file delete $build/reports/eco_changes.txt
 if {$repair} {
   set changes [open $build/reports/eco_changes.txt w]
 
@@ -453,9 +322,6 @@ if {$repair} {
   # access points of held nets would stop the router (DRT-0218, and a crash
   # while it writes access points), so the guides are kept aside and the
   # access points cleared.
-  set itr [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set shape_path [odb::new_dbWirePathShape]
   set held {}
   set passing 0
   set unrouted 0
@@ -472,46 +338,39 @@ if {$repair} {
       incr unrouted
       continue
     }
-    set shapes {}
+    set shapes [wire_shapes $net]
     set passes 0
-    if {$wire ne "NULL"} {
-      $itr begin $wire
-      while {[$itr getNextPath $path]} {
-        while {[$itr getNextShape $shape_path]} {
-          set shape [odb::dbWirePathShape_shape_get $shape_path]
-          if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-              set via [$shape getVia]
-            }
-            set point [odb::dbWirePathShape_point_get $shape_path]
-            lappend shapes [list via $via [$point getX] [$point getY]]
-            set layer [[$via getBottomLayer] getName]
-          } else {
-            set layer [[$shape getTechLayer] getName]
-            lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-          }
-          if {$passes || $layer ni {M1 M2}} {
+    foreach shape $shapes {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape - via x y
+        set layer [[$via getBottomLayer] getName]
+        set boxes [$via getBoxes]
+        set sx0 [expr {$x + [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]}]
+        set sy0 [expr {$y + [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]}]
+        set sx1 [expr {$x + [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]}]
+        set sy1 [expr {$y + [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]}]
+      } else {
+        lassign $shape - layer sx0 sy0 sx1 sy1
+        set layer [$layer getName]
+      }
+      if {$layer ni {M1 M2}} {
+        continue
+      }
+      for {set bx [expr {$sx0 / $bin}]} {$bx <= $sx1 / $bin} {incr bx} {
+        for {set by [expr {$sy0 / $bin}]} {$by <= $sy1 / $bin} {incr by} {
+          if {![dict exists $cell_boxes $bx,$by]} {
             continue
           }
-          set sx0 [$shape xMin]
-          set sy0 [$shape yMin]
-          set sx1 [$shape xMax]
-          set sy1 [$shape yMax]
-          for {set bx [expr {$sx0 / $bin}]} {$bx <= $sx1 / $bin} {incr bx} {
-            for {set by [expr {$sy0 / $bin}]} {$by <= $sy1 / $bin} {incr by} {
-              if {![dict exists $cell_boxes $bx,$by]} {
-                continue
-              }
-              foreach cell [dict get $cell_boxes $bx,$by] {
-                lassign $cell layers cx0 cy0 cx1 cy1
-                if {$layer in $layers && $sx0 <= $cx1 && $sx1 >= $cx0 && $sy0 <= $cy1 && $sy1 >= $cy0} {
-                  set passes 1
-                }
-              }
+          foreach cell [dict get $cell_boxes $bx,$by] {
+            lassign $cell layers cx0 cy0 cx1 cy1
+            if {$layer in $layers && $sx0 <= $cx1 && $sx1 >= $cx0 && $sy0 <= $cy1 && $sy1 >= $cy0} {
+              set passes 1
             }
           }
         }
+      }
+      if {$passes} {
+        break
       }
     }
     if {$passes} {
@@ -521,40 +380,9 @@ if {$repair} {
       incr passing
       continue
     }
-    set swire NULL
-    if {$wire ne "NULL"} {
-      set swire [odb::dbSWire_create $net ROUTED]
-      foreach shape $shapes {
-        if {[lindex $shape 0] eq "via"} {
-          lassign $shape - via x y
-          odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-          # Every wire of the kit is an even number of nm wide, so its centre
-          # line falls on the grid.
-          lassign $shape - layer x0 y0 x1 y1
-          if {$x1 - $x0 >= $y1 - $y0} {
-            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE 1 [expr {$y1 - $y0}]
-          } else {
-            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE 2 [expr {$x1 - $x0}]
-          }
-        }
-      }
-      $wire detach
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isConnectedToTerm]]
-    }
-    $net clearGuides
-    foreach iterm [$net getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-    $net setSpecial
-    lappend held $net $wire $swire $guides
+    lappend held [hold_net $net $shapes]
   }
-  puts "eco: [dict size $reroute] nets to route again, $passing of them passing a changed cell and $unrouted without a wire; [expr {[llength $held] / 4}] nets held in [expr {[clock seconds] - $start}] s"
+  puts "eco: [dict size $reroute] nets to route again, $passing of them passing a changed cell and $unrouted without a wire; [llength $held] nets held in [expr {[clock seconds] - $start}] s"
 
   # The open check must find every net to route open while it has no wire.
   set missed 0
@@ -574,22 +402,7 @@ if {$repair} {
   set route_seconds [expr {[clock seconds] - $start}]
 
   set start [clock seconds]
-  foreach {net wire swire guides} $held {
-    if {$swire ne "NULL"} {
-      odb::dbSWire_destroy $swire
-    }
-    if {$wire ne "NULL"} {
-      $wire attach $net
-    }
-    $net clearSpecial
-    foreach guide $guides {
-      lassign $guide layer via_layer x0 y0 x1 y1 congested to_term
-      set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-      if {$to_term} {
-        $restored setIsConnectedToTerm 1
-      }
-    }
-  }
+  release_nets $held
   puts "eco: held nets given back their wires in [expr {[clock seconds] - $start}] s"
 
   # ROUTING CHECKS
@@ -620,21 +433,3 @@ check_macros
 check_constrained
 
 write_stage eco
-
-# SLACK AFTER
-# Rerouted wires are extracted afresh once the database is written, since
-# extraction drops the router's patches.
-if {$repair} {
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/eco.spef
-  foreach corner $corners {
-    read_spef -corner $corner $build/eco.spef
-  }
-  set after_rows [mode_slacks eco]
-} else {
-  mode_slacks eco
-}
-write_slacks $build/reports/eco_after_slack.txt $after_rows
-lassign [worst_of $after_rows] setup_slack hold_slack
-puts [format "eco: after the ECO worst setup %.2f ps, hold %.2f ps over both modes" $setup_slack $hold_slack]

@@ -6,6 +6,8 @@ DNR_TOP ?= dnr
 DNR_THREADS ?= 8
 # Detailed routing is the longest stage and gets more threads.
 DNR_ROUTE_THREADS ?= 12
+# Rounds of the ECO's fix pass at most.
+ECO_FIX_ROUNDS ?= 3
 DNR_PERIOD_PS ?= 841.7
 DNR_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -83,7 +85,7 @@ STITCH_INPUTS := $(DNR_BUILD)/place.odb flow/platform.tcl flow/stitch.tcl constr
 CTS_INPUTS := $(DNR_BUILD)/stitch.odb flow/platform.tcl flow/timing.tcl flow/cts.tcl constraints/dnr_func.sdc constraints/dnr_shift.sdc $(SENSOR_LIB_FF)
 GLOBAL_ROUTE_INPUTS := $(DNR_BUILD)/cts.odb flow/platform.tcl flow/timing.tcl flow/global_route.tcl constraints/dnr_func.sdc constraints/dnr_shift.sdc $(SENSOR_LIB_FF)
 DETAIL_ROUTE_INPUTS := $(DNR_BUILD)/global_route.odb flow/platform.tcl flow/detail_route.tcl
-ECO_INPUTS := $(DNR_BUILD)/detail_route.odb flow/platform.tcl flow/slvt_flops.tcl flow/timing.tcl flow/extract.tcl flow/eco.tcl constraints/dnr_func.sdc constraints/dnr_shift.sdc $(SENSOR_LIB_FF)
+ECO_INPUTS := $(DNR_BUILD)/detail_route.odb flow/platform.tcl flow/slvt_flops.tcl flow/timing.tcl flow/extract.tcl flow/eco.tcl flow/eco_wires.tcl flow/eco_fix.tcl flow/eco_slack.tcl constraints/dnr_func.sdc constraints/dnr_shift.sdc $(SENSOR_LIB_FF)
 FINAL_INPUTS := $(DNR_BUILD)/eco.odb flow/platform.tcl flow/slvt_flops.tcl flow/final.tcl flow/picture.py constraints/dnr_func.sdc
 GDS_INPUTS := $(DNR_BUILD)/final.def flow/stream.py $(SENSOR_LEF)
 
@@ -98,7 +100,7 @@ $(eval $(call content_stamp,stitch,$(STITCH_INPUTS),))
 $(eval $(call content_stamp,cts,$(CTS_INPUTS),$(DNR_THREADS)))
 $(eval $(call content_stamp,global_route,$(GLOBAL_ROUTE_INPUTS),$(DNR_THREADS)))
 $(eval $(call content_stamp,detail_route,$(DETAIL_ROUTE_INPUTS),$(DNR_ROUTE_THREADS)))
-$(eval $(call content_stamp,eco,$(ECO_INPUTS),$(DNR_THREADS)))
+$(eval $(call content_stamp,eco,$(ECO_INPUTS),$(DNR_THREADS) $(ECO_FIX_ROUNDS)))
 $(eval $(call content_stamp,final,$(FINAL_INPUTS),))
 $(eval $(call content_stamp,gds,$(GDS_INPUTS),))
 
@@ -143,11 +145,27 @@ $(DNR_BUILD)/detail_route.odb: $(STAMPS)/detail_route.sha
 		-log $(DNR_BUILD)/logs/detail_route.log flow/detail_route.tcl
 
 # The ECO reads parasitics extracted from the routed database in a session
-# of their own.
+# of their own. Its fix pass then checks the nets that it routed, in
+# sessions of their own, and routes the nets of each marker again, for at
+# most three rounds. The slack after the ECO comes from a new extraction.
+ECO_FIX_RUN = DNR_ECO_FIX_STEP=$(1) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/eco_fix_$(1)_$$round.log flow/eco_fix.tcl
 $(DNR_BUILD)/eco.odb: $(STAMPS)/eco.sha
 	DNR_EXTRACT_DB=$(DNR_BUILD)/detail_route.odb DNR_EXTRACT_SPEF=$(DNR_BUILD)/detail_route.spef \
 		$(call TIMED,extract) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/extract.log flow/extract.tcl
-	$(call TIMED,eco) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/eco.log flow/eco.tcl
+	$(call TIMED,eco) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/eco.log flow/eco.tcl || { rm -f $@; exit 1; }
+	@rm -f $(DNR_BUILD)/reports/eco_fix_*
+	@start=$$(date +%s); round=1; \
+	while true; do \
+		$(call ECO_FIX_RUN,check) || { rm -f $@; exit 1; }; \
+		test -s $(DNR_BUILD)/reports/eco_fix_plan.txt || break; \
+		if [ $$round -gt $(ECO_FIX_ROUNDS) ]; then \
+			echo "eco_fix: markers left after $(ECO_FIX_ROUNDS) rounds (reports/eco_fix_check_$$round.rpt)"; rm -f $@; exit 1; \
+		fi; \
+		$(call ECO_FIX_RUN,route) || { rm -f $@; exit 1; }; \
+		round=$$((round + 1)); \
+	done; \
+	echo $$(( $$(date +%s) - start )) > $(DNR_BUILD)/logs/eco_fix.seconds
+	$(call TIMED,eco_slack) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/eco_slack.log flow/eco_slack.tcl || { rm -f $@; exit 1; }
 
 # The final database, its DEF and netlist, and the layout picture.
 $(DNR_BUILD)/final.odb $(DNR_BUILD)/final.def $(DNR_BUILD)/final.v &: $(STAMPS)/final.sha
