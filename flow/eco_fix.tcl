@@ -44,9 +44,11 @@ proc write_lines {path lines {mode w}} {
 }
 
 set eco_nets [dict create]
+# The ECO writes names as they are, escaped brackets included, so its lines
+# are matched as text and never read as Tcl lists.
 foreach line [read_lines $changes_file] {
-  if {[lindex $line 0] eq "rerouted"} {
-    dict set eco_nets [lindex $line 1] 1
+  if {[regexp {^rerouted (\S+)$} $line -> name]} {
+    dict set eco_nets $name 1
   }
 }
 set fixed_nets [dict create]
