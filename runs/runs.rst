@@ -25,6 +25,8 @@ Run   Commit    Stage reached        WNS       TNS        Hold    Overflow  DRC 
                 sign-off
 11    9353707   routed, ECO, GDS,    +9.0      0          +2.4    0         12         20,635  135,538
                 sign-off
+12    4723300   routed, ECO, GDS,    +16.6     0          +1.4    0         4          20,398  133,253
+                release sign-off
 ====  ========  ===================  ========  =========  ======  ========  =========  ======  =========
 
 Run 03's area is the placed design area (46,950 um2) less the macros. Runs 04,
@@ -41,13 +43,17 @@ extracted slack (setup at SS, hold at FF, both modes), its cell area, and
 the routed cells without taps; its DRC count is 1 routing marker and 371
 deck markers (M6 width). Its stages to global routing are run 09's. Run 11
 gives the same figures as run 10; its DRC count is 7 routing markers and 5
-deck markers, all corner spacing next to wires that the ECO rerouted.
+deck markers, all corner spacing next to wires that the ECO rerouted. Run 12
+gives the same figures from its release sign-off; its DRC count is 4
+routing markers (end-of-line spacing on M3) and no deck marker.
 Records: 01-lane-count.rst, 02-coarse-start.rst, 03-default-mapping.rst,
 04-delay-mapping.rst, 05-pipelined.rst, 06-slvt-repair.rst, 07-first-full-pass.rst, 08-frozen-rtl.rst, 09-kept-names.rst,
-10-routed.rst, 11-closure.rst.
+10-routed.rst, 11-closure.rst, 12-release.rst.
 
 ``runs/signoff.csv`` holds the main figures of run 11's whole sign-off, as
 written by ``signoff run signoff/dnr.toml --record``; sign-off's record
-check holds later runs to them. ``runs/final.png`` is run 11's final layout
+check holds later runs to them, and held run 12 within 2%. Run 12's own
+record run was stopped by the kernel for lack of memory. ``runs/final.png``
+is run 12's final layout
 as ``flow/picture.py`` draws it from the final DEF (``make final``), and
 ``runs/place.png`` the placement of run 06, drawn the same way.
