@@ -51,9 +51,15 @@ foreach line [read_lines $changes_file] {
     dict set eco_nets $name 1
   }
 }
+# Each net that a round routed again, with the number of rounds that did.
 set fixed_nets [dict create]
+set fixed_rounds [dict create]
 foreach line [read_lines $routed_file] {
-  dict set fixed_nets [lindex $line 1] 1
+  lassign $line kind name
+  dict set fixed_nets $name 1
+  if {$kind eq "routed"} {
+    dict incr fixed_rounds $name
+  }
 }
 
 # WINDOWS
@@ -149,13 +155,12 @@ proc markers_of {markers names} {
   return $found
 }
 
-# Nets with a wire within 0.3 um of one of a set of nets, on the same
-# layer, found through 2 um bins.
-proc near_nets {names} {
+# Nets with a wire within a reach (in database units) of one of a set of
+# nets, on the same layer, found through 2 um bins.
+proc near_nets {names reach} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set bin [expr {2 * $dbu}]
-  set reach [expr {3 * $dbu / 10}]
   set bins [dict create]
   foreach name $names {
     foreach item [wire_rects [$block findNet $name]] {
@@ -266,7 +271,24 @@ if {$step eq "check"} {
       }
     }
     set start [clock seconds]
-    set neighbours [near_nets [dict keys $involved]]
+    # A net is routed again with the nets within 0.3 um of it ordinary. The
+    # router draws the same wire again from the same surroundings, so a net
+    # whose marker came back after a round gets four times that reach for
+    # each round that routed it: 1.2 um, then 4.8 um.
+    set by_reach [dict create]
+    foreach name [dict keys $involved] {
+      set times [expr {[dict exists $fixed_rounds $name] ? [dict get $fixed_rounds $name] : 0}]
+      dict lappend by_reach [expr {3 * $dbu / 10 * (4 ** $times)}] $name
+    }
+    set neighbours [dict create]
+    dict for {reach names} $by_reach {
+      set near [near_nets $names $reach]
+      foreach name [dict keys $involved] {
+        dict unset near $name
+      }
+      set neighbours [dict merge $neighbours $near]
+      puts "eco_fix: [llength $names] nets routed again with a reach of [format %.1f [expr {double($reach) / $dbu}]] um: [join $names {, }]"
+    }
     set more {}
     foreach box [check_windows [dict keys [dict merge $involved $neighbours]] $margin] {
       if {$box ni $windows && $box ni $seen} {
