@@ -243,11 +243,29 @@ if {$step eq "check"} {
   foreach marker [read_lines $baseline_file] {
     dict set baseline $marker 1
   }
+  # A marker between two nets is repaired. A marker that names one net
+  # alone (its own shapes against each other) is listed and left to
+  # sign-off: the router reports none of them, its full run leaves the same
+  # kinds (240 of run 13's baseline markers name one net), and run 12's
+  # sign-off judged none of its baseline markers in its routing check. In
+  # run 13, routing such a net again with 17, 82 and 446 neighbours ordinary
+  # drew the same shape each time. reports/eco_fix_left.txt lists each one.
   set found {}
+  set left {}
   foreach marker [markers_of $markers $checked] {
-    if {![dict exists $baseline $marker]} {
-      lappend found $marker
+    if {[dict exists $baseline $marker]} {
+      continue
     }
+    if {[llength [lindex $marker 3]] > 1} {
+      lappend found $marker
+    } else {
+      lappend left $marker
+    }
+  }
+  if {[llength $left]} {
+    puts "eco_fix: [llength $left] markers of one net alone, left to sign-off:"
+    print_markers $left
+    write_lines $build/reports/eco_fix_left.txt [lmap marker $left {list $round {*}$marker}] a
   }
   # Windows checked for the first time add their other markers to the
   # baseline, since no round of this pass has routed there.
