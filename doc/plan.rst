@@ -830,11 +830,19 @@ so each held box is drawn that much shorter, or held wires would reach past
 their via enclosures and hide corner spacing from the router.
 
 A fix pass then runs the router's own check, in 20 um windows, over every
-net that the ECO routed. The nets of each marker are routed again with their
-neighbours left as ordinary nets, and the windows are checked again, for at
-most three rounds. Markers found before any round of the pass form a
-baseline that the pass leaves alone. The slack after the ECO comes from a
-new extraction of the final wires.
+net that the ECO routed. The two nets of each marker are routed again with
+the nets within 0.3 um left ordinary, and the windows are checked again, for
+at most three rounds; a net routed again for the second or third time leaves
+the nets within 1.2 um or 4.8 um ordinary. Markers found before any round of
+the pass form a baseline that the pass leaves alone. A marker that names one
+net alone, its own shapes against each other, is listed and left to
+sign-off: the router reports none of these, its full run leaves the same
+kinds (the baseline holds them), and routing such a net again drew the same
+shape in run 13. The slack after the ECO comes from a new extraction of the
+final wires. The repair times a net that it changes from that net's global
+route, and the wire that the router then draws can be faster, so where that
+extraction still misses setup or hold in either mode, a second pass repairs
+again from it, with its own fix pass and extraction.
 The final stage fills every row with plain fill cells and writes the
 database, DEF and netlist, and KLayout streams the GDS from the DEF with the
 kit's cell layouts. The SRAMs and the sensor have no layout in the kit and

@@ -5,7 +5,17 @@ source flow/slvt_flops.tcl
 source flow/timing.tcl
 source flow/eco_wires.tcl
 
-read_db $build/detail_route.odb
+# The first pass reads the routed database and its extraction. A second
+# pass reads the first pass's database and the extraction of its wires
+# (flow/flow.mk).
+set source_db $build/detail_route.odb
+set source_spef $build/detail_route.spef
+if {[info exists ::env(DNR_ECO_DB)]} {
+  set source_db $::env(DNR_ECO_DB)
+  set source_spef $::env(DNR_ECO_SPEF)
+}
+puts "eco: from $source_db"
+read_db $source_db
 prepare_design
 set ::clock_tree_built 1
 read_mode constraints/dnr_func.sdc
@@ -31,7 +41,7 @@ puts [format "eco: margins setup %.1f ps, hold %.1f ps" $setup_margin $hold_marg
 # EXTRACTED PARASITICS
 # The same extraction serves both corners.
 foreach corner $corners {
-  read_spef -corner $corner $build/detail_route.spef
+  read_spef -corner $corner $source_spef
 }
 
 # Worst slack of a list of rows, as {setup hold}.

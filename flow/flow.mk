@@ -8,6 +8,8 @@ DNR_THREADS ?= 8
 DNR_ROUTE_THREADS ?= 12
 # Rounds of the ECO's fix pass at most.
 ECO_FIX_ROUNDS ?= 3
+# ECO passes at most: a second repairs what the first one's wires still miss.
+ECO_PASSES ?= 2
 DNR_PERIOD_PS ?= 841.7
 DNR_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -100,7 +102,7 @@ $(eval $(call content_stamp,stitch,$(STITCH_INPUTS),))
 $(eval $(call content_stamp,cts,$(CTS_INPUTS),$(DNR_THREADS)))
 $(eval $(call content_stamp,global_route,$(GLOBAL_ROUTE_INPUTS),$(DNR_THREADS)))
 $(eval $(call content_stamp,detail_route,$(DETAIL_ROUTE_INPUTS),$(DNR_ROUTE_THREADS)))
-$(eval $(call content_stamp,eco,$(ECO_INPUTS),$(DNR_THREADS) $(ECO_FIX_ROUNDS)))
+$(eval $(call content_stamp,eco,$(ECO_INPUTS),$(DNR_THREADS) $(ECO_FIX_ROUNDS) $(ECO_PASSES)))
 $(eval $(call content_stamp,final,$(FINAL_INPUTS),))
 $(eval $(call content_stamp,gds,$(GDS_INPUTS),))
 
@@ -148,24 +150,46 @@ $(DNR_BUILD)/detail_route.odb: $(STAMPS)/detail_route.sha
 # of their own. Its fix pass then checks the nets that it routed, in
 # sessions of their own, and routes the nets of each marker again, for at
 # most three rounds. The slack after the ECO comes from a new extraction.
-ECO_FIX_RUN = DNR_ECO_FIX_STEP=$(1) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/eco_fix_$(1)_$$round.log flow/eco_fix.tcl
+#
+# The repair times a net that it changes from that net's global route, and
+# the wire that the router then draws may be faster: in run 13 one hold
+# endpoint read +2.17 ps in the repair and -0.43 ps after extraction. So
+# where the extraction of the ECO's wires still misses setup or hold, a
+# second pass repairs again from that extraction, with its own fix pass
+# and extraction. Pass 1 keeps the stage's log names; pass 2 adds _2.
+ECO_FIX_RUN = DNR_ECO_FIX_STEP=$(1) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/eco_fix$${sfx}_$(1)_$$round.log flow/eco_fix.tcl
 $(DNR_BUILD)/eco.odb: $(STAMPS)/eco.sha
 	DNR_EXTRACT_DB=$(DNR_BUILD)/detail_route.odb DNR_EXTRACT_SPEF=$(DNR_BUILD)/detail_route.spef \
 		$(call TIMED,extract) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/extract.log flow/extract.tcl
-	$(call TIMED,eco) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/eco.log flow/eco.tcl || { rm -f $@; exit 1; }
-	@rm -f $(DNR_BUILD)/reports/eco_fix_*
-	@start=$$(date +%s); round=1; \
+	@rm -f $(DNR_BUILD)/reports/eco_fix_* $(DNR_BUILD)/logs/eco_2.* $(DNR_BUILD)/logs/eco_fix_2_* $(DNR_BUILD)/logs/eco_slack_2.*
+	@pass=1; sfx=""; source_env=""; \
 	while true; do \
-		$(call ECO_FIX_RUN,check) || { rm -f $@; exit 1; }; \
-		test -s $(DNR_BUILD)/reports/eco_fix_plan.txt || break; \
-		if [ $$round -gt $(ECO_FIX_ROUNDS) ]; then \
-			echo "eco_fix: markers left after $(ECO_FIX_ROUNDS) rounds (reports/eco_fix_check_$$round.rpt)"; rm -f $@; exit 1; \
+		env $$source_env $(call TIMED,eco$${sfx}) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/eco$${sfx}.log flow/eco.tcl || { rm -f $@; exit 1; }; \
+		start=$$(date +%s); round=1; \
+		while true; do \
+			$(call ECO_FIX_RUN,check) || { rm -f $@; exit 1; }; \
+			test -s $(DNR_BUILD)/reports/eco_fix_plan.txt || break; \
+			if [ $$round -gt $(ECO_FIX_ROUNDS) ]; then \
+				echo "eco_fix: markers left after $(ECO_FIX_ROUNDS) rounds (reports/eco_fix_plan.txt)"; rm -f $@; exit 1; \
+			fi; \
+			$(call ECO_FIX_RUN,route) || { rm -f $@; exit 1; }; \
+			round=$$((round + 1)); \
+		done; \
+		echo $$(( $$(date +%s) - start )) > $(DNR_BUILD)/logs/eco_fix$${sfx}.seconds; \
+		$(call TIMED,eco_slack$${sfx}) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/eco_slack$${sfx}.log flow/eco_slack.tcl || { rm -f $@; exit 1; }; \
+		cp $(DNR_BUILD)/reports/eco_after_slack.txt $(DNR_BUILD)/reports/eco_after_slack$${sfx}.txt; \
+		missed=$$(awk '$$3 != "setup" || $$6 != "hold" { bad = 1 } $$4 < 0 || $$7 < 0 { n++ } END { print bad ? "unparsed" : n + 0 }' \
+			$(DNR_BUILD)/reports/eco_after_slack.txt); \
+		if [ "$$missed" = unparsed ] || [ ! -s $(DNR_BUILD)/reports/eco_after_slack.txt ]; then \
+			echo "eco: reports/eco_after_slack.txt could not be read"; rm -f $@; exit 1; \
 		fi; \
-		$(call ECO_FIX_RUN,route) || { rm -f $@; exit 1; }; \
-		round=$$((round + 1)); \
-	done; \
-	echo $$(( $$(date +%s) - start )) > $(DNR_BUILD)/logs/eco_fix.seconds
-	$(call TIMED,eco_slack) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/eco_slack.log flow/eco_slack.tcl || { rm -f $@; exit 1; }
+		[ "$$missed" = 0 ] && break; \
+		if [ $$pass -ge $(ECO_PASSES) ]; then \
+			echo "eco: setup or hold still missed in $$missed rows after $(ECO_PASSES) passes (reports/eco_after_slack.txt)"; break; \
+		fi; \
+		pass=$$((pass + 1)); sfx="_$$pass"; \
+		source_env="DNR_ECO_DB=$(DNR_BUILD)/eco.odb DNR_ECO_SPEF=$(DNR_BUILD)/eco.spef"; \
+	done
 
 # The final database, its DEF and netlist, and the layout picture.
 $(DNR_BUILD)/final.odb $(DNR_BUILD)/final.def $(DNR_BUILD)/final.v &: $(STAMPS)/final.sha
