@@ -10,8 +10,8 @@ specification (section Ports) and the interface specification. These notes
 give what chip integration needs beyond them.
 
 The block is not signed off yet. Every figure below is marked with the run
-that produced it. The figures are those of run 12, whose release sign-off
-failed only on routing (see `Status`_).
+that produced it. The figures are those of run 13, whose release sign-off
+failed only on hold at FF at one endpoint (see `Status`_).
 
 Outline and pins
 ================
@@ -23,10 +23,10 @@ the supply straps, which are the VDD and VSS pins (see `Power`_).
 
 Signal pins are 84 x 24 nm on M4 at the west and east edges and 24 x 84 nm
 on M5 at the north and south edges. The LEF gives each pin's exact place;
-the spans below are run 12's.
+the spans below are run 13's, equal to run 12's.
 
 =====  =====  ===========================================================  =========================
-Edge   Layer  Ports                                                        Span (um, run 12)
+Edge   Layer  Ports                                                        Span (um, run 13)
 =====  =====  ===========================================================  =========================
 West   M4     in_valid, in_ready, in_data[29:0], in_sof, in_eol, in_eof,   y 118.19 to 121.55
               pix_rst_n
@@ -47,13 +47,13 @@ Clocks
 phase relation between them. In scan shift both run at 100 MHz. Each clock
 pin drives its own tree inside the block. The insertion delay is the mean
 arrival of the clock at the block's registers, from sign-off's timing in
-functional mode with 5% OCV (run 12):
+functional mode with 5% OCV (run 13):
 
 ==========  =========  =========  =========
 Clock       SS         TT         FF
 ==========  =========  =========  =========
-pix_clk     468.4 ps   374.6 ps   321.3 ps
-ring_clk    181.6 ps   137.4 ps   112.5 ps
+pix_clk     468.7 ps   375.0 ps   321.7 ps
+ring_clk    181.7 ps   137.5 ps   112.7 ps
 ==========  =========  =========  =========
 
 The timing models carry the earliest and the latest register of each tree,
@@ -71,17 +71,17 @@ and every input is driven by ``BUFx4_ASAP7_75t_L`` in the block's
 constraints.
 
 The slack left inside each budget, from sign-off's flat timing in functional
-mode with 5% OCV and the specification's uncertainty (run 12):
+mode with 5% OCV and the specification's uncertainty (run 13):
 
 ================  =================  =====  ==================  =================
 Ports             Budget (max)       Load   Setup slack at SS   Hold slack at FF
 ================  =================  =====  ==================  =================
-in_* inputs       340 ps             \      +112.3 ps           +12.3 ps
-in_ready          340 ps             5 fF   +202.1 ps           +92.7 ps
-out_ready         420 ps             \      +40.9 ps            +6.0 ps
-out_* outputs     420 ps             15 fF  +78.0 ps            +54.3 ps
-ring_in_*         4.5 ns             \      +5,004 ps           +18.6 ps
-ring_out_*        4.5 ns             10 fF  +4,847 ps           +46.3 ps
+in_* inputs       340 ps             \      +113.7 ps           +13.8 ps
+in_ready          340 ps             5 fF   +201.9 ps           +92.1 ps
+out_ready         420 ps             \      +45.5 ps            +5.0 ps
+out_* outputs     420 ps             15 fF  +77.8 ps            +54.5 ps
+ring_in_*         4.5 ns             \      +5,003 ps           +18.2 ps
+ring_out_*        4.5 ns             10 fF  +4,848 ps           +46.6 ps
 scan and test     40% of the period  10 fF  \                   \
 ================  =================  =====  ==================  =================
 
@@ -95,7 +95,7 @@ The flow repairs hold above the 10 ps hold uncertainty with 10 ps of margin
 after the clock tree, 5 ps at global routing and 2 ps in the ECO, so the
 routed block keeps only a few picoseconds.
 At zero external delay the port paths keep the hold slack in the table
-above, at least +6.0 ps at FF (run 12). Chip integration should time hold
+above, at least +5.0 ps at FF (run 13). Chip integration should time hold
 at the block's ports flat, from ``dnr.v`` and ``dnr.spef``, because the
 timing models are optimistic for hold in two ways:
 
@@ -105,13 +105,13 @@ timing models are optimistic for hold in two ways:
   model uses for hold too. The earliest change of an output comes sooner.
 
 Against flat timing with the derates, the models show this much more slack
-(run 12):
+(run 13):
 
 ===========  ======================  =========================
 Check        Inputs                  Outputs
 ===========  ======================  =========================
-Setup at SS  36.3 ps (in_data[16])   40.0 ps (out_eol)
-Hold at FF   23.2 ps (in_data[16])   124.4 ps (ring_out_valid)
+Setup at SS  36.2 ps (in_data[16])   39.9 ps (out_eol)
+Hold at FF   23.1 ps (in_data[16])   123.6 ps (ring_out_valid)
 ===========  ======================  =========================
 
 Where the top is timed with the models alone, those figures are the margin
@@ -197,9 +197,9 @@ Body                            x 116.16 to 140.16 um, y 128.32 to 152.32 um,
                                 the height
 Keep-out                        x 110.16 to 146.23 um, y 122.31 to 158.49 um:
                                 no cells, no signal wires on M1 to M5
-Pin drop at TT, 0.7 V (run 12)  VDD 1.105 mV (0.16%), VSS 2.107 mV
+Pin drop at TT, 0.7 V (run 13)  VDD 1.105 mV (0.16%), VSS 2.107 mV
                                 (0.30%), limit 7.0 mV (1%)
-Interface slack at SS (run 12)  ctrl setup 3.33 ns, reading setup 1.31 ns
+Interface slack at SS (run 13)  ctrl setup 3.33 ns, reading setup 1.32 ns
 ==============================  ==============================================
 
 The pin drop was computed with the bump plan below, which puts one VDD bump
@@ -228,10 +228,10 @@ Bump pad               16 um, contacting every M9 strap of its net under it,
 
 The SoC's bumps must be at these places or denser. The block's static drop
 counts from the bump points, so the drop from the bumps into the M9 straps
-adds to it, and the chip's budget must leave the block its 2.5%. On run 12
+adds to it, and the chip's budget must leave the block its 2.5%. On run 13
 the drop was 1.71% (11.9 mV) on VDD and 1.08% (7.5 mV) on VSS at TT.
 
-The block draws 181.0 mW at TT on the workload (run 12), of which 91.3 mW is
+The block draws 181.0 mW at TT on the workload (run 13), of which 91.3 mW is
 in the SRAMs and the sensor. Their figures rest on the kit's Liberty and the
 specification's stated power, and the activity comes from a simulation
 without cell delays, so the total is an estimate.
@@ -240,7 +240,7 @@ Scan
 ====
 
 =======  ========  ==============  =============================================
-Chains   Clock     Flops (run 12)  Notes
+Chains   Clock     Flops (run 13)  Notes
 =======  ========  ==============  =============================================
 0 to 14  pix_clk   1,573 to 1,576  west to east; chain 0 holds 1,573, chains 3,
                                    7 and 11 hold 1,574, chain 1 holds 1,576 and
@@ -308,14 +308,14 @@ data, and it compares the LEF's size and every pin shape with the database.
 - Inputs must agree within 1 ps. Their setup and hold arcs are scalars that
   write_timing_model takes from the flat paths at an ideal input edge, and
   the check gives both sides that edge, so only the rounding of the written
-  figures separates them (below 0.01 ps on run 12).
+  figures separates them (below 0.01 ps on run 13).
 - Outputs must agree within 10 ps. A model's clock-to-output table takes its
   load dependence from the output buffer's Liberty table alone, while flat
   timing also charges the load through the resistance of the wire from the
-  buffer to the pin. On run 12 that made flat timing up to 2.7 ps later on
-  the pixel outputs at 15 fF and 2.0 ps on the ring outputs at 10 fF. 10 ps
-  covers it, is 1.2% of the pixel period, and an arc that is 30 ps off still
-  fails.
+  buffer to the pin. On run 13 that made flat timing up to 2.7 ps later on
+  the pixel outputs at 15 fF, and on run 12 2.0 ps on the ring outputs at
+  10 fF. 10 ps covers it, is 1.2% of the pixel period, and an arc that is
+  30 ps off still fails.
 
 The resets, the clocks and the scan ports are not compared. The check
 prints, without judging them, the margins that the models leave out (see
@@ -324,23 +324,19 @@ prints, without judging them, the margins that the models leave out (see
 Status
 ======
 
-- Run 12 is not signed off, and release 1.0 is not made. Its release sign-off (``make signoff
-  SIGNOFF_ARGS="-j 7 --release"``) passed 30 checks, faults and rebuilt
-  among them, and failed routing on four end-of-line markers on M3 at
-  (191.92, 46.01) um, three Lef58EolKeepOut and one Lef58SpacingEndOfLine,
-  between ``net13910`` and ``u_coarse.u_average.line_stored[15]``. The ECO's
-  fix pass had found the same markers but did not match them to the net,
-  whose name holds escaped brackets. The miss is listed in
-  ``signoff/pending``.
-- Run 11's corner-spacing markers are gone. drc passes with no marker in the
-  170 windows that its deck ran on, and routing finds no Corner_Spacing
-  marker.
-- The project's own checks pass on run 12: layout, the sensor's pin drop and
+- Run 13 is not signed off, and release 1.0 is not made. Its release
+  sign-off (``make signoff SIGNOFF_ARGS="-j 10 --release"``) passed 30
+  checks, routing, drc, faults and rebuilt among them, and failed slack:
+  hold at FF missed by 0.43 ps at one register's SI pin in both modes
+  (``u_average.g_channel[2].history_low[6][3]``). The miss is listed in
+  ``signoff/pending``. No port path and no sensor path misses.
+- The project's own checks pass on run 13: layout, the sensor's pin drop and
   interface timing, scan shift through all 16 chains, the bump map, and the
   four-state simulation of the final netlist, in which no control output is
   unknown after reset, ``scan_out[15:0]`` included.
-- Run 12's timing models pass check-views at SS, TT and FF, and its LEF
+- Run 13's timing models pass check-views at SS, TT and FF, and its LEF
   agrees with the database.
-- ``handoff/`` holds run 12's views, written by ``make handoff`` from its
+- ``handoff/`` holds run 13's views, written by ``make handoff`` from its
   final database, and sign-off's rebuilt check found them equal to the views
-  written again from that database.
+  written again from that database. A new run does not repeat the layout
+  exactly, so the views of the run that signs off will replace them.

@@ -27,6 +27,8 @@ Run   Commit    Stage reached        WNS       TNS        Hold    Overflow  DRC 
                 sign-off
 12    4723300   routed, ECO, GDS,    +16.6     0          +1.4    0         4          20,398  133,253
                 release sign-off
+13    a580aef   routed, ECO, GDS,    +14.4     0          -0.4    0         0          20,398  133,250
+                release sign-off
 ====  ========  ===================  ========  =========  ======  ========  =========  ======  =========
 
 Run 03's area is the placed design area (46,950 um2) less the macros. Runs 04,
@@ -46,14 +48,16 @@ gives the same figures as run 10; its DRC count is 7 routing markers and 5
 deck markers, all corner spacing next to wires that the ECO rerouted. Run 12
 gives the same figures from its release sign-off; its DRC count is 4
 routing markers (end-of-line spacing on M3) and no deck marker.
+Run 13 gives the same figures from its release sign-off; its DRC count is
+0: no routing marker and no judged deck marker.
 Records: 01-lane-count.rst, 02-coarse-start.rst, 03-default-mapping.rst,
 04-delay-mapping.rst, 05-pipelined.rst, 06-slvt-repair.rst, 07-first-full-pass.rst, 08-frozen-rtl.rst, 09-kept-names.rst,
-10-routed.rst, 11-closure.rst, 12-release.rst.
+10-routed.rst, 11-closure.rst, 12-release.rst, 13-release.rst.
 
 ``runs/signoff.csv`` holds the main figures of run 11's whole sign-off, as
 written by ``signoff run signoff/dnr.toml --record``; sign-off's record
 check holds later runs to them, and held run 12 within 2%. Run 12's own
-record run was stopped by the kernel for lack of memory. ``runs/final.png``
-is run 12's final layout
+record run was stopped by the kernel for lack of memory, and run 13 made no
+record run. ``runs/final.png`` is run 13's final layout
 as ``flow/picture.py`` draws it from the final DEF (``make final``), and
 ``runs/place.png`` the placement of run 06, drawn the same way.

@@ -7,48 +7,48 @@ up to 512 pixels. It takes one pixel per cycle from the stripe-fetch DMA and
 returns YCbCr 4:2:2 to the tone mapper. The block is built flat in ASAP7 at
 1.188 GHz with 21 SRAM macros and a black-box thermal and voltage sensor.
 
-![Routed layout, run 12](runs/final.png)
+![Routed layout, run 13](runs/final.png)
 
-The block is **not signed off**, and release 1.0 is not made. Run 12 took
-the RTL of commit 540eb54 from an empty build folder through the flow of
-commit 4723300 to a routed, filled and streamed layout, and ran the release
-sign-off (`--release`) in both modes. 30 checks passed, drc, timing, IR,
-clocks, faults and rebuilt among them. Routing failed on 4 end-of-line
-markers on one net that the ECO rerouted, which the ECO's fix pass had found
-but not matched to the net's bracketed name (`signoff/pending`,
-`runs/12-release.rst`). Commit 197ab4e mends the name match. Taken through
-the ECO stage again (run 12b), the fix pass found those markers and needed
-all three of its rounds, because the router redrew end-of-line markers on
-another net. That layout has no sign-off yet. The RTL was frozen at commit 0872902. One change
+The block is **not signed off**, and release 1.0 is not made. Run 13 took
+the RTL of commit 540eb54 from an empty build folder to a routed, filled and
+streamed layout (flow of commit a580aef) and ran the release sign-off
+(`--release`) in both modes. 30 checks passed, routing, drc, IR, clocks,
+faults and rebuilt among them. Only slack failed: hold at FF missed by
+0.43 ps at one endpoint in both modes, an SI pin whose one-wire data path
+the ECO had changed and the router drew again (`signoff/pending`,
+`runs/13-release.rst`). Commit 786e35a adds a second ECO pass, which
+repairs from the extraction of the ECO's own wires. On a copy of run 13's
+ECO database, run by hand and not through make, it made hold at FF
++0.61 ps. No whole run has used it yet. The RTL was frozen at commit 0872902. One change
 followed it, in commit 540eb54, because sign-off's rtl check asked for it
 (`doc/plan.rst`, Outline).
 
 ## Targets and results
 
 Figures name the run (records in `runs/`) and the commit they came from.
-Run 12's sign-off is `make signoff SIGNOFF_ARGS="-j 7 --release"` on the
-layout of the flow at commit 4723300.
+Run 13's sign-off is `make signoff SIGNOFF_ARGS="-j 10 --release"` on the
+layout of the flow at commit a580aef.
 
 | Target | Required | Result | Source |
 |---|---|---|---|
-| Pixel clock | 841.7 ps at SS, 5% OCV, 25 ps uncertainty | SS setup worst +16.63 ps (func), +264.2 ps (shift); met on the routed database before the ECO | run 12, sign-off |
-| Hold | at SS and FF, 10 ps uncertainty | FF hold worst +1.41 ps in both modes | run 12, sign-off |
-| Throughput | at least 1,060 Mpixel/s | 1,111.0 Mpixel/s with two lanes | run 12, sign-off goals |
-| Bench | every run passes | 15 of 15 runs on RTL; 22 of 22 gate-level items on both netlists | run 12, sign-off bench and gatesim |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | run 12, sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 17 of 20 (85%) | run 12, sign-off mutants |
-| Cells | about 50,000 planned | 125,690 synthesized; 133,253 routed without taps (10,905 taps, 5,409 hold buffers, 2,068 clock buffers); planned size corrected | run 12, sign-off and final stage |
-| Outline | 1.4:1 at 52% starting utilization | die 337.23 x 241.92 um (81,582.7 um2), core 79,099.4 um2, 51.94% at the start, 56.22% final | run 12, sign-off |
-| Sensor | centre at 38% / 58%, 6 um keep-out, no M1 to M5 over it | placed as required; no instance within 6 um, no signal net on M1 to M5 over it | run 12, `check-layout` |
-| SLVT share | at most 25% of cells | 938 of 144,158 (0.65%) | run 12, `check-layout` |
-| Layers | signals on M1 to M7 | none above M7 | run 12, sign-off routing |
-| Routing | no DRC marker | 4 end-of-line markers on M3 (3 Lef58EolKeepOut, 1 Lef58SpacingEndOfLine) at (191.92, 46.01) um between an ECO-rerouted net and a held one | run 12, sign-off routing |
-| DRC | the kit's deck clean | no judged marker in 170 of 850 windows | run 12, sign-off drc |
-| Static IR | 2.5% per rail, 1% at the sensor's pins | VDD 1.71% (11.94 mV), VSS 1.08% (7.55 mV); sensor pins 0.158% VDD, 0.301% VSS | run 12, sign-off ir and `check-sensor-ir` |
-| Sensor interface | positive slack at every corner | worst 1.31 ns (reading setup at SS); hold at FF at least 4.71 ns | run 12, `check-sensor-timing` |
-| Clocks | pix_clk port skew at most 42.1 ps, clock-pin slew at most 60 ps | 30.7 ps at SS, 33.1 ps at TT | run 12, sign-off clocks |
-| Power | reported | 181.0 mW on the workload at TT (91.3 mW in the macros) | run 12, sign-off power |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 30 checks passed, routing failed | run 12, release sign-off |
+| Pixel clock | 841.7 ps at SS, 5% OCV, 25 ps uncertainty | SS setup worst +14.36 ps (func), +265.7 ps (shift); met on the routed database before the ECO | run 13, sign-off |
+| Hold | at SS and FF, 10 ps uncertainty | FF hold worst -0.43 ps in both modes, at one of 50,109 endpoints (missed) | run 13, sign-off |
+| Throughput | at least 1,060 Mpixel/s | 1,111.0 Mpixel/s with two lanes | run 13, sign-off goals |
+| Bench | every run passes | 15 of 15 runs on RTL; 22 of 22 gate-level items on both netlists | run 13, sign-off bench and gatesim |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | run 13, sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 17 of 20 (85%) | run 13, sign-off mutants |
+| Cells | about 50,000 planned | 125,690 synthesized; 133,250 routed without taps (10,905 taps, 5,406 hold buffers, 2,068 clock buffers); planned size corrected | run 13, sign-off and final stage |
+| Outline | 1.4:1 at 52% starting utilization | die 337.23 x 241.92 um (81,582.7 um2), core 79,099.4 um2, 51.94% at the start, 56.21% final | run 13, sign-off |
+| Sensor | centre at 38% / 58%, 6 um keep-out, no M1 to M5 over it | placed as required; no instance within 6 um, no signal net on M1 to M5 over it | run 13, `check-layout` |
+| SLVT share | at most 25% of cells | 938 of 144,155 (0.65%) | run 13, `check-layout` |
+| Layers | signals on M1 to M7 | none above M7 | run 13, sign-off routing |
+| Routing | no DRC marker | 0 violations, 0 opens, 0 shorts | run 13, sign-off routing |
+| DRC | the kit's deck clean | no judged marker in 170 of 850 windows | run 13, sign-off drc |
+| Static IR | 2.5% per rail, 1% at the sensor's pins | VDD 1.71% (11.94 mV), VSS 1.08% (7.55 mV); sensor pins 0.158% VDD, 0.301% VSS | run 13, sign-off ir and `check-sensor-ir` |
+| Sensor interface | positive slack at every corner | worst 1.315 ns (reading setup at SS); hold at FF at least 4.71 ns | run 13, `check-sensor-timing` |
+| Clocks | pix_clk port skew at most 42.1 ps, clock-pin slew at most 60 ps | 30.4 ps at SS, 33.3 ps at TT | run 13, sign-off clocks |
+| Power | reported | 181.0 mW on the workload at TT (91.3 mW in the macros) | run 13, sign-off power |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 30 checks passed, slack failed (hold at FF) | run 13, release sign-off |
 
 ## Status
 
@@ -60,30 +60,38 @@ on flops the resets set, clock trees with the clock gates and SRAMs on the
 register tree, a power grid that passes the deck and the drop limits,
 routing on M2 to M7, an ECO stage that swaps cells to SLVT, repairs setup
 and hold with new wires on the routed database while it holds every other
-wire, and checks and repairs what it routed, fill and a KLayout stream.
+wire, checks and repairs what it routed and repairs again from its own
+extraction, fill and a KLayout stream.
 `make signoff` builds the design and the hand-off views, runs the whole
 sign-off and the project's own checks. `handoff/` holds the text views
 (`doc/integration.rst`).
 
 Open:
 
-- routing: the ECO's fix pass and the router disagree on end-of-line rules
-  next to held wiring. With the name match mended, the pass on run 12's
-  routed database took all three of its rounds, and run 12b's layout has no
-  sign-off yet (`runs/12-release.rst`, Run 12b);
-- release 1.0: `handoff/` holds run 12's views, and the release waits for a
+- hold: run 13 missed hold at FF by 0.43 ps at one endpoint. The ECO's
+  repair timed the net it had changed from the net's global route (+2.17 ps)
+  and the routed wire was faster. Commit 786e35a's second ECO pass has not
+  run through make or a whole run (`runs/13-release.rst`, Hold after the
+  ECO);
+- release 1.0: `handoff/` holds run 13's views, and the release waits for a
   run that signs off with `--release`;
-- runs/signoff.csv still holds run 11's figures. Run 12's record run ran out
-  of memory beside the release run and was stopped by the kernel; the
-  release run's record check held run 12 within 2% of run 11;
-- detailed routing peaks at 43.1 GB at 12 threads. The router keeps a batch
-  of up to 1,024 finished tiles, a constant that no option changes, and
-  8 threads would save only about 0.65 GB;
+- the layout does not repeat: run 13 repeated run 12 through stitching,
+  and the tree stage's mirroring then left one cell in another orientation,
+  so every later stage differs a little. The cause was not found, and
+  `handoff/` must be written again by the run that signs off;
+- the ECO's fix pass leaves markers that name one net alone to sign-off
+  (run 13: four on `_013150_`, which sign-off's routing check did not
+  judge);
+- runs/signoff.csv still holds run 11's figures. No record run was made
+  after run 11: run 12's ran out of memory beside its release run, and run
+  13 had no time for one. The release runs' record checks held runs 12 and
+  13 within 2% of run 11;
+- detailed routing peaks at 41.8 GB resident at 12 threads (run 13). The
+  router keeps a batch of up to 1,024 finished tiles, a constant that no
+  option changes, and 8 threads would save only about 0.65 GB;
 - `make signoff` has still not run as one command from a clean checkout.
-  Run 12 took five calls (a tree-stage fault, the ECO fix, a stop by our
-  own monitoring script, and the release sign-off); its stages, release
-  sign-off and own checks took about 3 h 59 min together;
-- hold at FF is +1.41 ps after the ECO, which repairs to 2 ps of margin;
+  Run 13 took five calls (two ECO fix-pass changes, a stop at a hold miss,
+  and a stop to commit the run's own views before its sign-off);
 - sign-off's deck samples 170 of the die's 850 windows;
 - the block is about 2.7 times the planned 50,000 cells.
 
