@@ -184,6 +184,18 @@ the ECO database, the CI run of commit 786e35a, two timing probes of the
 hold miss and the port-slack probes of the integration notes.
 
 
+Slack on the second pass's layout
+---------------------------------
+
+The final stage was run by hand (``flow/final.tcl``, 4 threads) on the
+copy that the second ECO pass had written, and ``signoff run
+signoff/dnr.toml --only slack`` judged it from a checkout of commit 786e35a
+(verdict SIGNOFF PARTIAL, as for any ``--only`` run). Slack passed 36 of
+36 items in 1,239 s: setup +14.36 ps at SS, hold +0.61 ps at FF in both
+modes (``u_coarse.rd_data[33]`` to ``u_coarse.u_moments.slot_pixel[0][3]``),
+output hold +46.6 ps at FF. No other check was run on that layout, and it
+has no GDS or views.
+
 Not checked, and left
 =====================
 
@@ -191,7 +203,11 @@ Not checked, and left
 - No record run was made: the release sign-off alone took the time left,
   and two sign-offs together ran out of memory in run 12. runs/signoff.csv
   still holds run 11's figures.
-- Hold at FF missed by 0.43 ps after the ECO (see Hold after the ECO).
+- Hold at FF missed by 0.43 ps after the ECO (see Hold after the ECO). The
+  second ECO pass has been judged only by sign-off's slack check, on a
+  layout made partly by hand, and has not run through make.
+- Hold at FF is only +0.61 ps on the second pass's layout; the ECO repairs
+  to 2 ps by its own estimate.
 - The tree stage's mirroring is not repeatable (see Repeatability).
 - The fix pass leaves one-net markers to sign-off; its windows cover the
   nets that the ECO routed, not the whole die.

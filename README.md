@@ -19,7 +19,8 @@ the ECO had changed and the router drew again (`signoff/pending`,
 `runs/13-release.rst`). Commit 786e35a adds a second ECO pass, which
 repairs from the extraction of the ECO's own wires. On a copy of run 13's
 ECO database, run by hand and not through make, it made hold at FF
-+0.61 ps. No whole run has used it yet. The RTL was frozen at commit 0872902. One change
++0.61 ps, and sign-off's slack check alone passed on that layout (36 of 36
+items). No whole run has used it yet. The RTL was frozen at commit 0872902. One change
 followed it, in commit 540eb54, because sign-off's rtl check asked for it
 (`doc/plan.rst`, Outline).
 
