@@ -246,8 +246,9 @@ if {$step eq "check"} {
   # A marker between two nets is repaired. A marker that names one net
   # alone (its own shapes against each other) is listed and left to
   # sign-off: the router reports none of them, its full run leaves the same
-  # kinds (240 of run 13's baseline markers name one net), and run 12's
-  # sign-off judged none of its baseline markers in its routing check. In
+  # kinds (in run 13's first checks 240 of 295 baseline markers named one
+  # net), and run 12's sign-off judged none of its baseline markers in its
+  # routing check; run 13's judged none of the four it left. In
   # run 13, routing such a net again with 17, 82 and 446 neighbours ordinary
   # drew the same shape each time. reports/eco_fix_left.txt lists each one.
   set found {}
@@ -292,7 +293,9 @@ if {$step eq "check"} {
     # A net is routed again with the nets within 0.3 um of it ordinary. The
     # router draws the same wire again from the same surroundings, so a net
     # whose marker came back after a round gets four times that reach for
-    # each round that routed it: 1.2 um, then 4.8 um.
+    # each round that routed it: 1.2 um, then 4.8 um. Run 13's only repeated
+    # marker named one net, kept its shape at every reach and is now left to
+    # sign-off, so the wider reach has not yet been seen to clear a marker.
     set by_reach [dict create]
     foreach name [dict keys $involved] {
       set times [expr {[dict exists $fixed_rounds $name] ? [dict get $fixed_rounds $name] : 0}]
