@@ -68,7 +68,7 @@ First review
      - medium
      - Locked ``macro_mw`` gives 1.7 mW for each 256x128 and none for the
        256x64. SRAM clocks are not gated.
-     - sign-off power on run 13: the macros 91.3 mW in all with the locked
+     - sign-off power on run 14: the macros 91.3 mW in all with the locked
        1.7 mW per 256x128 and the sensor's 0.4 mW; the block 181.0 mW on the
        workload at TT (on run 11 each 256x128 and 256x64 drew 3.36 mW by
        its own Liberty)
@@ -85,10 +85,10 @@ First review
      - The sensor's fast view promised an output hold that nobody gives.
      - medium
      - Fast view 0 ns, ``reading`` captured on the falling edge.
-     - sensor view check (passes); ``check-sensor-timing`` on run 13:
+     - sensor view check (passes); ``check-sensor-timing`` on run 14:
        hold at FF at least 4.71 ns (ctrl) and 4.98 ns (reading), setup at
-       least 1.315 ns (reading at SS); in sign-off's hold at FF on run 13
-       the one failing endpoint is not a sensor path
+       least 1.315 ns (reading at SS); sign-off's slack passed in both
+       modes on run 14
      - closed
    * - R9
      - Crossing data had no delay bound.
@@ -103,7 +103,7 @@ First review
      - high
      - Bumps modelled as several points across each pad, a VDD and a VSS
        bump beside the sensor.
-     - sign-off ``ir`` on run 13: VDD 1.71% (11.9 mV), VSS 1.08% (7.55 mV);
+     - sign-off ``ir`` on run 14: VDD 1.71% (11.9 mV), VSS 1.08% (7.55 mV);
        ``check-sensor-ir``: 0.158% at the sensor's VDD pin and 0.301% at
        its VSS pin
      - closed
@@ -128,7 +128,7 @@ First review
      - Sensor pins above M7 would break the layer rule.
      - low
      - Signal pins on M6 or M7.
-     - sensor view check; sign-off routing ``top_layer`` on run 13: no net
+     - sensor view check; sign-off routing ``top_layer`` on run 14: no net
        above M7
      - closed
 
@@ -172,9 +172,9 @@ Second review
      - medium
      - Reset assertion is synchronized too. The ports are gated by the
        clocked reset and timed as ordinary port paths.
-     - bench run ``reset_async`` (passes); sign-off slack on run 13:
+     - bench run ``reset_async`` (passes); sign-off slack on run 14:
        output setup at SS +77.8 ps (``u_pix_reset.stage2`` to ``out_sof``),
-       output hold at FF +46.6 ps, every port path met in both modes
+       output hold at FF +46.6 ps, every path met in both modes
      - closed
    * - S4
      - Level-1 chroma reached 22 level-0 columns against 16 of overlap, so
