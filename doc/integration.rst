@@ -9,9 +9,9 @@ the south edge. The ports and their behaviour are defined in the block
 specification (section Ports) and the interface specification. These notes
 give what chip integration needs beyond them.
 
-The block is not signed off yet. Every figure below is marked with the run
-that produced it. The figures are those of run 13, whose release sign-off
-failed only on hold at FF at one endpoint (see `Status`_).
+Every figure below is marked with the run that produced it. The figures are
+those of run 14, release 1.0, whose release sign-off passed (see
+`Status`_).
 
 Outline and pins
 ================
@@ -23,10 +23,10 @@ the supply straps, which are the VDD and VSS pins (see `Power`_).
 
 Signal pins are 84 x 24 nm on M4 at the west and east edges and 24 x 84 nm
 on M5 at the north and south edges. The LEF gives each pin's exact place;
-the spans below are run 13's, equal to run 12's.
+the spans below are run 14's, equal to run 13's.
 
 =====  =====  ===========================================================  =========================
-Edge   Layer  Ports                                                        Span (um, run 13)
+Edge   Layer  Ports                                                        Span (um, run 14)
 =====  =====  ===========================================================  =========================
 West   M4     in_valid, in_ready, in_data[29:0], in_sof, in_eol, in_eof,   y 118.19 to 121.55
               pix_rst_n
@@ -47,7 +47,7 @@ Clocks
 phase relation between them. In scan shift both run at 100 MHz. Each clock
 pin drives its own tree inside the block. The insertion delay is the mean
 arrival of the clock at the block's registers, from sign-off's timing in
-functional mode with 5% OCV (run 13):
+functional mode with 5% OCV (run 14):
 
 ==========  =========  =========  =========
 Clock       SS         TT         FF
@@ -71,7 +71,7 @@ and every input is driven by ``BUFx4_ASAP7_75t_L`` in the block's
 constraints.
 
 The slack left inside each budget, from sign-off's flat timing in functional
-mode with 5% OCV and the specification's uncertainty (run 13):
+mode with 5% OCV and the specification's uncertainty (run 14):
 
 ================  =================  =====  ==================  =================
 Ports             Budget (max)       Load   Setup slack at SS   Hold slack at FF
@@ -93,9 +93,14 @@ Hold at the ports
 
 The flow repairs hold above the 10 ps hold uncertainty with 10 ps of margin
 after the clock tree, 5 ps at global routing and 2 ps in the ECO, so the
-routed block keeps only a few picoseconds.
+routed block keeps only a few picoseconds: inside the block the worst hold
+slack at FF is +0.61 ps after the 10 ps uncertainty (run 14,
+``u_coarse.rd_data[33]`` to ``u_coarse.u_moments.slot_pixel[0][3]``). The
+block keeps no further margin for a flat timing of the chip, which may time
+these paths worse than the block's own sign-off (another derate, or clock
+paths shared with the chip's tree), so such a timing must keep its own.
 At zero external delay the port paths keep the hold slack in the table
-above, at least +5.0 ps at FF (run 13). Chip integration should time hold
+above, at least +5.0 ps at FF (run 14). Chip integration should time hold
 at the block's ports flat, from ``dnr.v`` and ``dnr.spef``, because the
 timing models are optimistic for hold in two ways:
 
@@ -105,7 +110,7 @@ timing models are optimistic for hold in two ways:
   model uses for hold too. The earliest change of an output comes sooner.
 
 Against flat timing with the derates, the models show this much more slack
-(run 13):
+(run 14):
 
 ===========  ======================  =========================
 Check        Inputs                  Outputs
@@ -197,9 +202,9 @@ Body                            x 116.16 to 140.16 um, y 128.32 to 152.32 um,
                                 the height
 Keep-out                        x 110.16 to 146.23 um, y 122.31 to 158.49 um:
                                 no cells, no signal wires on M1 to M5
-Pin drop at TT, 0.7 V (run 13)  VDD 1.105 mV (0.16%), VSS 2.107 mV
+Pin drop at TT, 0.7 V (run 14)  VDD 1.105 mV (0.16%), VSS 2.107 mV
                                 (0.30%), limit 7.0 mV (1%)
-Interface slack at SS (run 13)  ctrl setup 3.33 ns, reading setup 1.32 ns
+Interface slack at SS (run 14)  ctrl setup 3.33 ns, reading setup 1.32 ns
 ==============================  ==============================================
 
 The pin drop was computed with the bump plan below, which puts one VDD bump
@@ -228,10 +233,10 @@ Bump pad               16 um, contacting every M9 strap of its net under it,
 
 The SoC's bumps must be at these places or denser. The block's static drop
 counts from the bump points, so the drop from the bumps into the M9 straps
-adds to it, and the chip's budget must leave the block its 2.5%. On run 13
+adds to it, and the chip's budget must leave the block its 2.5%. On run 14
 the drop was 1.71% (11.9 mV) on VDD and 1.08% (7.5 mV) on VSS at TT.
 
-The block draws 181.0 mW at TT on the workload (run 13), of which 91.3 mW is
+The block draws 181.0 mW at TT on the workload (run 14), of which 91.3 mW is
 in the SRAMs and the sensor. Their figures rest on the kit's Liberty and the
 specification's stated power, and the activity comes from a simulation
 without cell delays, so the total is an estimate.
@@ -240,7 +245,7 @@ Scan
 ====
 
 =======  ========  ==============  =============================================
-Chains   Clock     Flops (run 13)  Notes
+Chains   Clock     Flops (run 14)  Notes
 =======  ========  ==============  =============================================
 0 to 14  pix_clk   1,573 to 1,576  west to east; chain 0 holds 1,573, chains 3,
                                    7 and 11 hold 1,574, chain 1 holds 1,576 and
@@ -308,11 +313,11 @@ data, and it compares the LEF's size and every pin shape with the database.
 - Inputs must agree within 1 ps. Their setup and hold arcs are scalars that
   write_timing_model takes from the flat paths at an ideal input edge, and
   the check gives both sides that edge, so only the rounding of the written
-  figures separates them (below 0.01 ps on run 13).
+  figures separates them (below 0.01 ps on run 14).
 - Outputs must agree within 10 ps. A model's clock-to-output table takes its
   load dependence from the output buffer's Liberty table alone, while flat
   timing also charges the load through the resistance of the wire from the
-  buffer to the pin. On run 13 that made flat timing up to 2.7 ps later on
+  buffer to the pin. On run 14 that made flat timing up to 2.7 ps later on
   the pixel outputs at 15 fF, and on run 12 2.0 ps on the ring outputs at
   10 fF. 10 ps covers it, is 1.2% of the pixel period, and an arc that is
   30 ps off still fails.
@@ -324,19 +329,18 @@ prints, without judging them, the margins that the models leave out (see
 Status
 ======
 
-- Run 13 is not signed off, and release 1.0 is not made. Its release
-  sign-off (``make signoff SIGNOFF_ARGS="-j 10 --release"``) passed 30
-  checks, routing, drc, faults and rebuilt among them, and failed slack:
-  hold at FF missed by 0.43 ps at one register's SI pin in both modes
-  (``u_average.g_channel[2].history_low[6][3]``). The miss is listed in
-  ``signoff/pending``. No port path and no sensor path misses.
-- The project's own checks pass on run 13: layout, the sensor's pin drop and
+- Run 14 is signed off and is release 1.0 (``doc/release.rst``). Its
+  release sign-off (``make signoff SIGNOFF_ARGS="-j 10 --release"``) ended
+  in SIGNOFF PASS in both modes: 31 checks passed, routing, drc, ir,
+  slack, faults and rebuilt among them, and the pending list was empty.
+  No port path and no sensor path misses; the worst hold at FF inside the
+  block is +0.61 ps (see `Hold at the ports`_).
+- The project's own checks pass on run 14: layout, the sensor's pin drop and
   interface timing, scan shift through all 16 chains, the bump map, and the
   four-state simulation of the final netlist, in which no control output is
   unknown after reset, ``scan_out[15:0]`` included.
-- Run 13's timing models pass check-views at SS, TT and FF, and its LEF
+- Run 14's timing models pass check-views at SS, TT and FF, and its LEF
   agrees with the database.
-- ``handoff/`` holds run 13's views, written by ``make handoff`` from its
+- ``handoff/`` holds run 14's views, written by ``make handoff`` from its
   final database, and sign-off's rebuilt check found them equal to the views
-  written again from that database. A new run does not repeat the layout
-  exactly, so the views of the run that signs off will replace them.
+  written again from that database.

@@ -1,0 +1,91 @@
+===========
+Release 1.0
+===========
+
+Release 1.0 is the layout of run 14 (``runs/14-release.rst``): the RTL of
+commit 540eb54 through the flow of commit 93718fb, built from an empty build
+folder, with the hand-off views committed in commit 669b31c.
+
+Verdict
+=======
+
+``make signoff SIGNOFF_ARGS="-j 10 --release"`` on run 14's final layout
+ended in **SIGNOFF PASS**: 31 checks passed in both modes, and frozen,
+antenna and levels had nothing to judge. The pending list was empty. The
+project's own checks (layout, sensor pin drop, sensor timing, scan shift,
+four-state reset, bump map, views) passed on the same layout. The run's
+make took about 13,870 s in three calls (``runs/14-release.rst``): 8,443 s
+through the views, and 5,278 s for the release sign-off and own checks. Sign-off
+refuses ``--record`` in a release run, so ``signoff run signoff/dnr.toml
+--record`` ran on the same build folder after its verdict; it also ended in
+SIGNOFF PASS (3,802 s) and wrote the figures to ``runs/signoff.csv``.
+
+==================  ============================================================
+Figure              Run 14
+==================  ============================================================
+Setup at SS         +14.36 ps (func), +265.7 ps (shift)
+Hold at FF          +0.61 ps in both modes
+Routing             0 violations, 0 opens of 135,183 nets, 0 shorts
+DRC                 no judged marker in 170 of 850 windows
+Static IR           VDD 1.71%, VSS 1.08%; sensor pins 0.158% and 0.301%
+Power               181.0 mW on the workload at TT
+==================  ============================================================
+
+Hand-off
+========
+
+The text views are committed in ``handoff/``, each under a line that names
+its generator, and sign-off's rebuilt check compares them with the views
+that ``make views`` and ``make handoff`` write from the final database. The
+layout, netlist and parasitics are build outputs of ``make signoff``. Sizes
+and checksums are those of run 14.
+
+==================  ==============================  ============  ================================================================
+View                Where                           Bytes         sha256
+==================  ==============================  ============  ================================================================
+dnr.lef             ``handoff/``                    33,978        8ef2d4dae1710f634e7611ecba8e854b24ec6e0a2fe70f5614f204581fc25d99
+dnr_slow.lib        ``handoff/``                    134,375       663e0570bc31e6f5c3d02206590ad36d4552caba83927527fe8e69a265b11950
+dnr_typical.lib     ``handoff/``                    134,228       c4d2c87ecc74fa9e060e38524d39394ef4e10d1d1e17313cd731164ed1822376
+dnr_fast.lib        ``handoff/``                    134,090       e6b4618fc9cf6f2f58faed8bd274c8447b1f3bd141a0776b6b6df6fe39e6c536
+dnr_func.sdc        ``handoff/``                    100,113       9d054ddb04037bcbe870da2916a316aad11a0b228a2837797635a3ceccf7ec16
+dnr_shift.sdc       ``handoff/``                    101,337       5529477d0383fe9107e0e1cb97b342ec12164ab3ba828e62acc462fcf51ff7e0
+final.gds           ``build/dnr/``                  243,451,656   81b6ce4c7e1951119cb51bf247e59afa58089e41c4c23d97f793a2405dd86731
+dnr.v               ``build/dnr/views/``            17,294,415    46441e7a13c12b3d8fb16d0972c2734a8ba339e124abc50daf41b9a202a88bf3
+dnr.spef            ``build/dnr/views/``            225,580,256   dd0cb9a9ceeb1185cb94d4c3e2ca0a1e3240988b21a17a4b86605cbdb3cd44ec
+==================  ==============================  ============  ================================================================
+
+The sensor's LEF, Liberty at SS, TT and FF and its behavioural model are in
+``views/`` as delivered. ``doc/integration.rst`` gives the pin map, clock
+insertion, port budgets, reset sequencing, power and scan settings that
+chip integration needs.
+
+Rebuilding
+==========
+
+``make signoff`` in a clean clone, with ``build/`` empty, rebuilds every
+view and runs the whole sign-off and the own checks; a release run is
+``make signoff SIGNOFF_ARGS="-j 10 --release"``. Runs 13 and 14, both from
+an empty build folder at ``DNR_THREADS=8`` (detailed routing at 12), made
+the same layout through the ECO's first pass; run 12 differed from them
+after the tree stage, for a reason not found. The GDS header carries the
+time it was written. So a rebuild is judged by sign-off, and the checksums
+name run 14's files only.
+
+Open
+====
+
+No check failed and none is waived. Left as they are:
+
+- Hold at FF keeps +0.61 ps after the specification's 10 ps uncertainty,
+  and the block keeps no further margin for a flat timing of the chip
+  (``doc/integration.rst``, Hold at the ports).
+- ``make signoff`` ran in three calls, since the views of the run that
+  signs off are committed before its sign-off compares them, and sign-off
+  refuses ``--record`` in a release run; the figures were recorded in a
+  run of their own.
+- Sign-off's deck ran on 170 of the die's 850 windows, and the SRAMs and
+  the sensor are black boxes in it.
+- The SRAM paths at SS and FF, and the power, are estimates: the kit gives
+  the SRAMs a typical timing view only, and the activity comes from a
+  simulation without cell delays.
+- Detailed routing needs about 43 GB of memory at 12 threads.

@@ -7,49 +7,45 @@ up to 512 pixels. It takes one pixel per cycle from the stripe-fetch DMA and
 returns YCbCr 4:2:2 to the tone mapper. The block is built flat in ASAP7 at
 1.188 GHz with 21 SRAM macros and a black-box thermal and voltage sensor.
 
-![Routed layout, run 13](runs/final.png)
+![Routed layout, run 14](runs/final.png)
 
-The block is **not signed off**, and release 1.0 is not made. Run 13 took
-the RTL of commit 540eb54 from an empty build folder to a routed, filled and
-streamed layout (flow of commit a580aef) and ran the release sign-off
-(`--release`) in both modes. 30 checks passed, routing, drc, IR, clocks,
-faults and rebuilt among them. Only slack failed: hold at FF missed by
-0.43 ps at one endpoint in both modes, an SI pin whose one-wire data path
-the ECO had changed and the router drew again (`signoff/pending`,
-`runs/13-release.rst`). Commit 786e35a adds a second ECO pass, which
-repairs from the extraction of the ECO's own wires. On a copy of run 13's
-ECO database, run by hand and not through make, it made hold at FF
-+0.61 ps, and sign-off's slack check alone passed on that layout (36 of 36
-items). No whole run has used it yet. The RTL was frozen at commit 0872902. One change
-followed it, in commit 540eb54, because sign-off's rtl check asked for it
-(`doc/plan.rst`, Outline).
+The block is **signed off**: release 1.0 (`doc/release.rst`) is run 14,
+which took the RTL of commit 540eb54 from an empty build folder to a routed,
+filled and streamed layout with the flow of commit 93718fb, and whose
+release sign-off (`make signoff SIGNOFF_ARGS="-j 10 --release"`) ended in
+SIGNOFF PASS in both modes, 31 checks passed and three with nothing to
+judge. The project's own checks passed on the same layout, and the pending
+list is empty. The RTL was frozen at commit 0872902. One change followed it,
+in commit 540eb54, because sign-off's rtl check asked for it (`doc/plan.rst`,
+Outline).
 
 ## Targets and results
 
 Figures name the run (records in `runs/`) and the commit they came from.
-Run 13's sign-off is `make signoff SIGNOFF_ARGS="-j 10 --release"` on the
-layout of the flow at commit a580aef.
+Run 14's sign-off is `make signoff SIGNOFF_ARGS="-j 10 --release"` on the
+layout of the flow at commit 93718fb (`runs/14-release.rst`).
 
 | Target | Required | Result | Source |
 |---|---|---|---|
-| Pixel clock | 841.7 ps at SS, 5% OCV, 25 ps uncertainty | SS setup worst +14.36 ps (func), +265.7 ps (shift); met on the routed database before the ECO | run 13, sign-off |
-| Hold | at SS and FF, 10 ps uncertainty | FF hold worst -0.43 ps in both modes, at one of 50,109 endpoints (missed) | run 13, sign-off |
-| Throughput | at least 1,060 Mpixel/s | 1,111.0 Mpixel/s with two lanes | run 13, sign-off goals |
-| Bench | every run passes | 15 of 15 runs on RTL; 22 of 22 gate-level items on both netlists | run 13, sign-off bench and gatesim |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | run 13, sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 17 of 20 (85%) | run 13, sign-off mutants |
-| Cells | about 50,000 planned | 125,690 synthesized; 133,250 routed without taps (10,905 taps, 5,406 hold buffers, 2,068 clock buffers); planned size corrected | run 13, sign-off and final stage |
-| Outline | 1.4:1 at 52% starting utilization | die 337.23 x 241.92 um (81,582.7 um2), core 79,099.4 um2, 51.94% at the start, 56.21% final | run 13, sign-off |
-| Sensor | centre at 38% / 58%, 6 um keep-out, no M1 to M5 over it | placed as required; no instance within 6 um, no signal net on M1 to M5 over it | run 13, `check-layout` |
-| SLVT share | at most 25% of cells | 938 of 144,155 (0.65%) | run 13, `check-layout` |
-| Layers | signals on M1 to M7 | none above M7 | run 13, sign-off routing |
-| Routing | no DRC marker | 0 violations, 0 opens, 0 shorts | run 13, sign-off routing |
-| DRC | the kit's deck clean | no judged marker in 170 of 850 windows | run 13, sign-off drc |
-| Static IR | 2.5% per rail, 1% at the sensor's pins | VDD 1.71% (11.94 mV), VSS 1.08% (7.55 mV); sensor pins 0.158% VDD, 0.301% VSS | run 13, sign-off ir and `check-sensor-ir` |
-| Sensor interface | positive slack at every corner | worst 1.315 ns (reading setup at SS); hold at FF at least 4.71 ns | run 13, `check-sensor-timing` |
-| Clocks | pix_clk port skew at most 42.1 ps, clock-pin slew at most 60 ps | 30.4 ps at SS, 33.3 ps at TT | run 13, sign-off clocks |
-| Power | reported | 181.0 mW on the workload at TT (91.3 mW in the macros) | run 13, sign-off power |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 30 checks passed, slack failed (hold at FF) | run 13, release sign-off |
+| Pixel clock | 841.7 ps at SS, 5% OCV, 25 ps uncertainty | SS setup worst +14.36 ps (func), +265.7 ps (shift); met on the routed database before the ECO | run 14, sign-off |
+| Hold | at SS and FF, 10 ps uncertainty | FF hold worst +0.61 ps in both modes; +16.9 ps at SS | run 14, sign-off |
+| Throughput | at least 1,060 Mpixel/s | 1,111.0 Mpixel/s with two lanes | run 14, sign-off goals |
+| Bench | every run passes | 15 of 15 runs on RTL; 22 of 22 gate-level items on both netlists | run 14, sign-off bench and gatesim |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | run 14, sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 17 of 20 (85%) | run 14, sign-off mutants |
+| Cells | about 50,000 planned | 125,690 synthesized; 133,253 routed without taps (10,905 taps, 5,409 hold buffers, 2,068 clock buffers); planned size corrected | run 14, sign-off and final stage |
+| Outline | 1.4:1 at 52% starting utilization | die 337.23 x 241.92 um (81,582.7 um2), core 79,099.4 um2, 51.94% at the start, 56.22% final | run 14, sign-off |
+| Sensor | centre at 38% / 58%, 6 um keep-out, no M1 to M5 over it | placed as required; no instance within 6 um, no signal net on M1 to M5 over it | run 14, `check-layout` |
+| SLVT share | at most 25% of cells | 938 of 144,158 (0.65%) | run 14, `check-layout` |
+| Layers | signals on M1 to M7 | none above M7 | run 14, sign-off routing |
+| Routing | no DRC marker | 0 violations, 0 opens, 0 shorts | run 14, sign-off routing |
+| DRC | the kit's deck clean | no judged marker in 170 of 850 windows | run 14, sign-off drc |
+| Static IR | 2.5% per rail, 1% at the sensor's pins | VDD 1.71% (11.94 mV), VSS 1.08% (7.55 mV); sensor pins 0.158% VDD, 0.301% VSS | run 14, sign-off ir and `check-sensor-ir` |
+| Sensor interface | positive slack at every corner | worst 1.315 ns (reading setup at SS); hold at FF at least 4.71 ns | run 14, `check-sensor-timing` |
+| Clocks | pix_clk port skew at most 42.1 ps, clock-pin slew at most 60 ps | 30.4 ps at SS, 33.3 ps at TT | run 14, sign-off clocks |
+| Power | reported | 181.0 mW on the workload at TT (91.3 mW in the macros) | run 14, sign-off power |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`: 31 passed; frozen, antenna and levels not applicable | run 14, release sign-off |
+| Running time | reported | about 13,870 s of `make signoff` from an empty build folder, in three calls: 8,443 s through the views, 5,278 s for the release sign-off and own checks | run 14 |
 
 ## Status
 
@@ -64,35 +60,31 @@ and hold with new wires on the routed database while it holds every other
 wire, checks and repairs what it routed and repairs again from its own
 extraction, fill and a KLayout stream.
 `make signoff` builds the design and the hand-off views, runs the whole
-sign-off and the project's own checks. `handoff/` holds the text views
-(`doc/integration.rst`).
+sign-off and the project's own checks. `handoff/` holds run 14's text views
+(`doc/integration.rst`), and `doc/release.rst` gives every view's size and
+checksum.
 
-Open:
+Open, and left as they are:
 
-- hold: run 13 missed hold at FF by 0.43 ps at one endpoint. The ECO's
-  repair timed the net it had changed from the net's global route (+2.17 ps)
-  and the routed wire was faster. Commit 786e35a's second ECO pass has not
-  run through make or a whole run (`runs/13-release.rst`, Hold after the
-  ECO);
-- release 1.0: `handoff/` holds run 13's views, and the release waits for a
-  run that signs off with `--release`;
-- the layout does not repeat: run 13 repeated run 12 through stitching,
-  and the tree stage's mirroring then left one cell in another orientation,
-  so every later stage differs a little. The cause was not found, and
-  `handoff/` must be written again by the run that signs off;
+- hold at FF keeps +0.61 ps after the specification's 10 ps uncertainty.
+  The ECO repairs to a 2 ps margin by its own estimate; its first pass
+  left -0.43 ps after extraction and its second +0.61 ps. A flat top may
+  time these paths a few picoseconds worse (`doc/integration.rst`, Hold at
+  the ports);
+- `make signoff` has not run as one command from a clean checkout. Run 14
+  took three calls: one to the views, one whose `--release --record`
+  sign-off refused, and one for the release sign-off and own checks
+  (`runs/14-release.rst`). The views of the run that signs off must be
+  committed before its sign-off, since sign-off compares them;
+- the layout repeats between runs 13 and 14, but run 12's tree stage
+  mirrored one cell otherwise with the same inputs, and the cause was not
+  found;
 - the ECO's fix pass leaves markers that name one net alone to sign-off
-  (run 13: four on `_013150_`, which sign-off's routing check did not
-  judge);
-- runs/signoff.csv still holds run 11's figures. No record run was made
-  after run 11: run 12's ran out of memory beside its release run, and run
-  13 had no time for one. The release runs' record checks held runs 12 and
-  13 within 2% of run 11;
-- detailed routing peaks at 41.8 GB resident at 12 threads (run 13). The
+  (four on `_013150_` in runs 13 and 14, which sign-off's routing check
+  did not judge);
+- detailed routing peaks at 42.2 GB resident at 12 threads (run 14). The
   router keeps a batch of up to 1,024 finished tiles, a constant that no
   option changes, and 8 threads would save only about 0.65 GB;
-- `make signoff` has still not run as one command from a clean checkout.
-  Run 13 took five calls (two ECO fix-pass changes, a stop at a hold miss,
-  and a stop to commit the run's own views before its sign-off);
 - sign-off's deck samples 170 of the die's 850 windows;
 - the block is about 2.7 times the planned 50,000 cells.
 
@@ -144,7 +136,7 @@ sign-off's `clocks` check judges the clock-pin slew at typical.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface, review table, model and verification notes |
+| `doc/` | specification (`plan.rst`), interface, integration notes, release notes (`release.rst`), review table, model and verification notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model, its tests and the case generator |
 | `tb/`, `tests/cases/` | top-level testbench and its generated cases |
