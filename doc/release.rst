@@ -14,7 +14,7 @@ ended in **SIGNOFF PASS**: 31 checks passed in both modes, and frozen,
 antenna and levels had nothing to judge. The pending list was empty. The
 project's own checks (layout, sensor pin drop, sensor timing, scan shift,
 four-state reset, bump map, views) passed on the same layout. The run's
-make took about 13,870 s in three calls (``runs/14-release.rst``): 8,443 s
+make took about 13,890 s in three calls (``runs/14-release.rst``): 8,443 s
 through the views, and 5,278 s for the release sign-off and own checks. Sign-off
 refuses ``--record`` in a release run, so ``signoff run signoff/dnr.toml
 --record`` ran on the same build folder after its verdict; it also ended in

@@ -58,9 +58,9 @@ views               LEF, SPEF, SDC of each mode, Liberty at SS, TT and FF       
 
 The stages before detailed routing took 3,305 s (run 13: 3,468 s), the
 ECO with both passes 1,831 s, and the first call 8,443 s from its start to
-its stop, as sign-off began. The second call ran for about 150 s. The third
+its stop, as sign-off began. The second call ran for 172 s. The third
 call took 5,278 s for the release sign-off and the own checks, so make ran
-for about 13,870 s (3 h 51 min) in all.
+for about 13,890 s (3 h 51 min) in all.
 
 Repeatability
 =============
@@ -71,9 +71,10 @@ all instances compared equal), ``_138812_`` included, which run 12 had
 mirrored the other way. After global routing the dumps are equal again and
 the logs differ only in times and memory; the detailed router's log differs
 only in those, and the first ECO pass printed the same lines as run 13's
-third call (36 hold buffers, 97 nets, hold -0.43 ps after extraction). So
-two runs from an empty build folder at the same flow and thread count gave
-one layout, and run 12 is the one that differed; why it did was not found.
+third call (36 hold buffers, 97 nets, hold -0.43 ps after extraction), its
+times and its new line naming the input database aside. So two runs from
+an empty build folder, with the same scripts up to the ECO and the same
+thread counts, gave one layout through the ECO's first pass, and run 12 is the one that differed; why it did was not found.
 
 Hold after the ECO
 ==================

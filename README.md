@@ -45,7 +45,7 @@ layout of the flow at commit 93718fb (`runs/14-release.rst`).
 | Clocks | pix_clk port skew at most 42.1 ps, clock-pin slew at most 60 ps | 30.4 ps at SS, 33.3 ps at TT | run 14, sign-off clocks |
 | Power | reported | 181.0 mW on the workload at TT (91.3 mW in the macros) | run 14, sign-off power |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`: 31 passed; frozen, antenna and levels not applicable | run 14, release sign-off |
-| Running time | reported | about 13,870 s of `make signoff` from an empty build folder, in three calls: 8,443 s through the views, 5,278 s for the release sign-off and own checks | run 14 |
+| Running time | reported | about 13,890 s of `make signoff` from an empty build folder, in three calls: 8,443 s through the views, 5,278 s for the release sign-off and own checks | run 14 |
 
 ## Status
 
