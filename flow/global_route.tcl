@@ -34,10 +34,18 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion_repair.rpt
 
-# Hold is repaired to 5 ps here, not 10. At 10 the repair spent 22 minutes
-# on 1,795 endpoints between 0 and 10 ps and added 12 buffers.
+# Hold is repaired to 12 ps here, so that the ECO finds few endpoints left
+# below its own margin. On run 14's databases this stage's estimate of FF
+# hold was kinder than the routed extraction by a median 0.9 ps, 4.9 ps at
+# the 90th percentile and 21 ps at the 99th, over the 2,759 functional
+# endpoints under 12 ps once routed; the widest gaps are SRAM data inputs,
+# whose long shared nets the estimate makes slow. A margin of 12 ps here
+# would have left 213 of those endpoints under 8.5 ps after routing, against
+# 435 at the 5 ps of runs 11 to 14. (In run 10's flow, before the clock
+# gates joined the register tree, a 10 ps margin here spent 22 minutes and
+# added 12 buffers.)
 estimate_parasitics -global_routing
-repair_modes 5 5 20
+repair_modes 5 12 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion_timing.rpt
