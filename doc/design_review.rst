@@ -248,9 +248,10 @@ Release 1.1 review
      - A +5 ps hold goal leaves -1 ps in a chip that reads a block's hold
        6 ps worse.
      - high
-     - The goal is ``hold_slack_ns`` at least 0.006, and the ECO repairs
-       hold to 8.5 ps, with a second pass while hold after extraction is
-       below 6 ps (``doc/plan.rst``, Hold margin).
+     - The goal is ``hold_slack_ns`` at least 0.006. Global routing
+       repairs hold to 12 ps and the ECO to 8.5 ps, with up to three passes
+       while hold after extraction is below 6 ps (``doc/plan.rst``, Hold
+       margin).
      - the goal in the 1.1 sign-off
      - open
    * - U5

@@ -649,33 +649,54 @@ holds it as a goal on ``hold_slack_ns``.
 The tree and global-routing stages repair hold on estimated wires, and the
 routed wires are faster. Run 14's final database had 516 functional
 endpoints below 9 ps at FF and 993 below 10 ps, after the tree's 10 ps,
-global routing's 5 ps and the ECO's 2 ps margins. Every one of them had at least 20 ps of setup
-slack at SS (all but two at least 50 ps), so buffers on them cost no setup.
-The margin is therefore taken where the wires are known, in the ECO. The
-ECO's estimate differs from sign-off's extraction only on the nets it
-changes. That gap was 2.6 ps after a first pass (run 13) and 1.4 ps after a
-second pass (run 14, 2.0 ps by the ECO's estimate and +0.61 ps at sign-off).
+global routing's 5 ps and the ECO's 2 ps margins. Every one of them had at
+least 20 ps of setup slack at SS (all but two at least 50 ps), so buffers on
+them cost no setup.
+
+Global routing's estimate of FF hold against the routed extraction was
+measured endpoint by endpoint on run 14's databases: global routing run
+again on its database, against detailed routing's database with its
+extraction, over the 2,759 functional endpoints under 12 ps once routed.
+The estimate was kinder by a median 0.9 ps, 4.9 ps at the 90th percentile
+and 21 ps at the 99th. The widest gaps (up to 29 ps) are SRAM data inputs
+at the end of long shared nets, which the estimate makes slow. At global
+routing's 5 ps margin, 435 of those endpoints were left under 8.5 ps after
+routing; a 12 ps margin would have left 213 (134 on flops, 79 on SRAM
+inputs). Global routing therefore repairs hold to 12 ps, and the ECO repairs
+what routing leaves.
+
+The ECO's estimate of a net it rebuilds comes from global routes as well.
+In a trial of the ECO at 8.5 ps on a copy of run 14's routed database, the
+first pass repaired the 439 functional endpoints under 8.5 ps, and its
+extraction still found 18 under 8.5 ps and the worst at +1.35 ps. On
+``u_average.line_read`` the estimate read 13.1 ps where the extraction read
+1.35 ps: the net from ``co_flush`` was rebuilt and estimated at 10.7 fF
+against 7.45 fF routed, and a clock leaf net that passed a new cell was
+routed again and reached ``co_flush`` 3.9 ps sooner. A later pass repairs
+from the extraction of the pass before, so the ECO runs up to three passes
+while hold after extraction is under the goal.
 
 =======================  ==========  ==============================================
 Margin                   Value       Derivation
 =======================  ==========  ==============================================
 Sign-off goal            6.0 ps      flat chip timing reads up to 6 ps worse
-ECO hold margin          8.5 ps      goal, 1.4 ps gap, 1.1 ps for its spread
-ECO second pass          below 6 ps  a first pass's gap reached 2.6 ps
+ECO hold margin          8.5 ps      goal, 1.4 ps gap of run 14's small second
+                                     pass, 1.1 ps for its spread
+ECO passes               up to 3     a pass's estimate missed its extraction by up
+                                     to 12 ps on the nets it rebuilt
 ECO setup margin         5.0 ps      setup at SS aims at +5 ps
 Tree hold margin         10 ps       at 20 ps, 20,411 buffers and setup -72.6 ps
-Global-route margin      5 ps        at 10 ps, 22 minutes for 12 buffers
+Global-route margin      12 ps       leaves half the endpoints to the ECO that
+                                     5 ps left (run 14's estimate and extraction)
 =======================  ==========  ==============================================
 
-The two earlier margins stay as they were, since raising them costs setup
-and run time on estimates that the router changes anyway. On a copy of run
-14's routed database the ECO at 8.5 ps added 425 hold buffers, where it
-added 36 at 2 ps. Its route of the 1,140 changed nets left three M2
-shorts, which the fix pass cleared in one round, but the pass took about
-5,000 s against 1,062 s in run 14. Its extraction gave hold +1.35 ps at FF,
-so with that many new buffers the gap between the ECO's estimate and
-extraction was about 7 ps. The margin above rests on the smaller ECOs of
-runs 13 and 14, and it is not settled.
+Run 16, the first layout of this flow, bore out the global-route margin:
+its routed extraction held +0.74 ps at FF with 80 functional endpoints
+under 8.5 ps, where run 14's held -6.54 ps with 439. Two ECO passes left
++5.87 ps, on ``u_average.line_read``, whose net from ``co_flush`` each
+pass's repair rebuilt with its pins unchanged and then judged from its
+global route; that estimate, not the margins, keeps the goal out of reach
+(``runs/16-layout.rst``, Hold).
 
 Floorplan
 =========
@@ -948,8 +969,9 @@ Markers found before any round of the pass form a baseline that the pass
 leaves alone. The slack after the ECO comes from a new extraction of the
 final wires. The repair times a net that it changes from that net's global
 route, and the wire that the router then draws can be faster, so where that
-extraction still misses setup or hold in either mode, a second pass repairs
-again from it, with its own fix pass and extraction.
+extraction still misses setup, or leaves hold under the goal, in either
+mode, another pass repairs again from it, with its own fix pass and
+extraction, for at most three passes.
 The final stage fills what the decap cells and the ECO left of every row with
 plain fill cells and writes the database, DEF and netlist, and KLayout streams the GDS from the DEF with the
 kit's cell layouts. The SRAMs and the sensor have no layout in the kit and

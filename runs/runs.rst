@@ -33,6 +33,8 @@ Run   Commit    Stage reached        WNS       TNS        Hold    Overflow  DRC 
                 release sign-off
 15    978ffd5   routed, ECO, GDS,    +14.4     0          +0.6    0         0          20,398  133,253
                 release sign-off
+16    5628d7c   routed, two ECO      +10.6     0          +5.9    0         0 routing  \-      136,830
+                passes
 ====  ========  ===================  ========  =========  ======  ========  =========  ======  =========
 
 Run 03's area is the placed design area (46,950 um2) less the macros. Runs 04,
@@ -57,10 +59,15 @@ Run 13 gives the same figures from its release sign-off; its DRC count is
 Run 14 gives the same figures from its release sign-off, which passed; its
 DRC count is 0. Run 15 built run 14's layout again in one command from a
 fresh clone, and its release sign-off passed with the same figures.
+Run 16 is the first layout of the 1.1 flow, stopped in its third ECO pass;
+its slack is the ECO's own extraction after the second pass (setup at SS,
+hold at FF, both modes), its DRC count the router's and the fix pass's,
+and its cells those of global routing without taps or decap plus the 79
+ECO buffers. It was not signed off.
 Records: 01-lane-count.rst, 02-coarse-start.rst, 03-default-mapping.rst,
 04-delay-mapping.rst, 05-pipelined.rst, 06-slvt-repair.rst, 07-first-full-pass.rst, 08-frozen-rtl.rst, 09-kept-names.rst,
 10-routed.rst, 11-closure.rst, 12-release.rst, 13-release.rst,
-14-release.rst, 15-release.rst.
+14-release.rst, 15-release.rst, 16-layout.rst.
 
 ``runs/signoff.csv`` holds the main figures of run 14, as written by
 ``signoff run signoff/dnr.toml --record`` on run 14's build folder after its

@@ -24,10 +24,11 @@ followed it, in commit 540eb54, because sign-off's rtl check asked for it
 
 The main branch after release 1.0.1 holds the flow of release 1.1: a hold
 margin for a flat chip timing, early and late timing models that carry the
-derates, spare-cell groups and decap. That flow has not yet built a layout.
-Until it has, `make signoff` on the main branch builds a layout that no run
-has signed off, and `handoff/` holds run 14's layout as the 1.1 writers give
-it (see Status).
+derates, spare-cell groups and decap. That flow has built one layout (run
+16), which took longer than the 3 h budget and was not signed off, so
+`make signoff` on the main branch builds a layout that no run has signed
+off, and `handoff/` holds run 14's layout as the 1.1 writers give it (see
+Status).
 
 ## Targets and results
 
@@ -76,41 +77,40 @@ sign-off and the project's own checks. `make views-repeat` (in `make test`)
 writes every view twice and holds them equal byte for byte.
 
 Release 1.1 is under way on the same RTL, pins and outline. Its scripts
-and checks are in the main branch, each tried on copies of run 14's
-databases but not yet in a whole run:
+and checks are in the main branch. Run 16 took them from an empty build
+folder through detailed routing and two ECO passes (`runs/16-layout.rst`);
+it is a measurement, not the release, and its views are not committed:
 
 | Item | State | Where |
 |---|---|---|
-| Hold margin | sign-off goal `hold_slack_ns` at least 0.006; the ECO repairs hold to 8.5 ps, with a second pass while hold after extraction is under 6 ps | `doc/plan.rst`, Hold margin |
+| Hold margin | sign-off goal `hold_slack_ns` at least 0.006; global routing repairs hold to 12 ps, the ECO to 8.5 ps with up to three passes while hold after extraction is under 6 ps. Run 16: routed hold +0.74 ps with 80 endpoints under 8.5 ps (run 14: -6.54 ps, 439); after two ECO passes +5.87 ps by the ECO's extraction | `doc/plan.rst`, Hold margin |
 | Timing models | an early and a late model per corner with the derates; check-views fails an arc more than 1 ps kind or 10 ps pessimistic. On run 14's final database every model is within 0.002 ps (commit 4853050) | `doc/integration.rst`, Timing models |
-| Spare cells | 80 groups of 14 LVT cells and 2 ties on a 30 um grid, made after global placement, flops clocked by the tree and off the chains; `check-spares`; on a copy of run 14's placement (commit 4bb018a) | `doc/plan.rst`, Spare cells |
-| Decap | DECAPx10, x6 and x4 after global routing, 7% of every 20 um square kept for the ECO; `check-gaps`. 87,166 cells and 384.6 pF on a copy of run 14's global-route database (commit 969e958) | `doc/plan.rst`, Decap |
+| Spare cells | 80 groups of 14 LVT cells and 2 ties on a 30 um grid, made after global placement, flops clocked by the tree and off the chains; `check-spares` (tried on a copy of run 14's placement, commit 4bb018a). Run 16 placed 1,280 spare cells | `doc/plan.rst`, Spare cells |
+| Decap | DECAPx10, x6 and x4 after global routing, 7% of every 20 um square kept for the ECO; `check-gaps`. Run 16: 85,754 cells, 22,761 um2, 377.8 pF at TT | `doc/plan.rst`, Decap |
 | ECO markers | the four markers on `_013150_` were false markers at the edge of a tile of the router's check; the fix pass now checks each new marker again over its own box | `runs/14-release.rst`, The markers on `_013150_` |
 
 Open, and left as they are:
 
-- release 1.1's layout has not been built. Until it is, the goal on hold
-  fails on every layout built so far (runs 14 and 15 hold +0.61 ps at FF;
-  `dnr:goals` in `signoff/pending`), and
-  sign-off's rebuilt check fails on the main branch, whose `handoff/`
-  holds run 14's layout as the 1.1 writers give it;
-- the router's memory with decap in place is not measured. Run 15's
-  detailed routing peaked at 43,187 MB by the router's own figure, against
-  the 44 GB budget, and decap adds about 87,000 instances and 610,000 M1
-  shapes that the router reads;
-- the ECO at the 8.5 ps hold margin is slow. In a trial with the flow of
-  commit 0e5a914 on a copy of run 14's routed database, with the fix pass
-  then run by hand as commit fab78ea now runs it, the repair added 425 hold buffers (36 at the old
-  2 ps margin), and routing the 1,140 changed nets took 1,534 s and left 3
-  M2 shorts against held wires. eco.tcl now leaves such markers to the fix
-  pass, which in the trial routed 16 nets again in one round (964 s) and
-  found nothing left to repair, with two checks of about 1,000 s each. The
-  trial's first ECO pass took about 5,000 s, against 1,062 s in run 14, so
-  the stages to GDS would exceed the 3 h budget. Its extraction gave hold
-  +1.35 ps at FF and setup +14.33 ps at SS: with 425 new buffers the gap
-  between the ECO's estimate and extraction was about 7 ps, not the 1.4 to
-  2.6 ps that the margin was derived from, so the second pass would run and
-  the 6 ps goal is not yet shown to be reachable this way;
+- release 1.1's layout has not been built. Run 16's stages through the
+  second ECO pass took 17,331 s against the 3 h budget: global routing
+  3,212 s (run 14: 1,212 s), the first ECO pass 4,734 s and the second
+  3,364 s, most of it in the fix passes' router starts and window checks
+  (`runs/16-layout.rst`, Time). Until the release's layout is built, the
+  goal on hold fails on every layout signed off so far (runs 14 and 15
+  hold +0.61 ps at FF; `dnr:goals` in `signoff/pending`), and sign-off's
+  rebuilt check fails on the main branch, whose `handoff/` holds run 14's
+  layout as the 1.1 writers give it;
+- the ECO's estimate of a net that its repair rebuilds with unchanged pins
+  comes from global routes and is slower than the routed wire, so an
+  endpoint behind such a net (`u_average.line_read` in run 16, at +5.87 ps
+  after two passes) is judged repaired and is not; each pass's fix pass
+  also routed that net again for the same marker;
+- detailed routing's memory with decap: the router peaked at 44,806 MB by
+  its own figure and 43.57 GiB resident sampled (run 16), 0.4 GiB under the
+  44 GiB budget. Decap adds about 1.2 GB at the same point of the first
+  iteration; fewer threads and other allocators change little, and the
+  cause of the router's growth from 3.4 GB to about 40 GB in that
+  iteration was not found;
 - the confirmation of the fix pass's markers was run by hand on copies of
   run 14's ECO database, with a wire cut as the bad input; no `[[fault]]`
   covers it, since the pass repairs a real marker rather than failing;
@@ -152,7 +152,7 @@ once on a broken input, cover what sign-off does not measure:
 | `check-xstate` | four-state Icarus simulation: no control output unknown after reset |
 | `bumps-check` | the bump sources match the power grid |
 | `check-views` | the early and late Liberty models' port arcs against flat timing of the final database with the derates at SS, TT and FF, at most 1 ps kinder and 10 ps more pessimistic, and the LEF's size and pins (`doc/integration.rst`) |
-| `check-spares`; on a copy of run 14's placement (commit 4bb018a) | the spare groups of the final database: cells, ties, open outputs, dont_touch, clocks, one group in every channel and beside the sensor, the reach of a spare NAND2 and flop from every row point, and no spare moved since placement |
+| `check-spares` | the spare groups of the final database: cells, ties, open outputs, dont_touch, clocks, one group in every channel and beside the sensor, the reach of a spare NAND2 and flop from every row point, and no spare moved since placement |
 
 The SDC sets no clock-path slew limit, so no own clock slew check is run;
 sign-off's `clocks` check judges the clock-pin slew at typical.
