@@ -696,7 +696,8 @@ under 8.5 ps, where run 14's held -6.54 ps with 439. Two ECO passes left
 +5.87 ps, on ``u_average.line_read``, whose net from ``co_flush`` each
 pass's repair rebuilt with its pins unchanged and then judged from its
 global route; that estimate, not the margins, keeps the goal out of reach
-(``runs/16-layout.rst``, Hold).
+(``runs/16-layout.rst``, Hold). A third pass's repair raised that endpoint
+from +5.87 ps to +8.54 ps by its estimate while changing no cell.
 
 Floorplan
 =========

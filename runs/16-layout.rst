@@ -41,7 +41,7 @@ decap               85,754 cells, 22,761 um2, 377.8 pF at TT                    
 detailed route      0 markers; router peak 44,806 MB                            3,164 s   2,638 s
 eco, first pass     75 hold buffers, 225 nets, hold +5.09 ps after extraction   4,734 s   1,062 s
 eco, second pass    4 hold buffers, 15 nets, hold +5.87 ps after extraction     3,364 s   768 s
-eco, third pass     stopped, see below                                          \-        \-
+eco, third pass     no cell changed, 2 nets; stopped in its fix pass            \-        \-
 ==================  ==========================================================  ========  ========
 
 The ECO rows add the pass, its fix pass and its extraction's slack.
@@ -73,7 +73,16 @@ every pass, and its extraction did not. In both passes the fix pass also
 found the same corner-spacing marker on M4 between ``_000373_`` and
 ``u_average.tap_source[10]`` at (188.243, 71.256) and routed the pair
 again. The margins do not reach this endpoint; the ECO's estimate of the
-nets that its repair rebuilds does. The next flow keeps such a net's
+nets that its repair rebuilds does.
+
+The third pass showed it alone. Its repair found two endpoints under
+8.5 ps, ``u_average.line_read`` first at +5.87 ps, and ended at +8.54 ps
+having added, resized and moved nothing: it had only taken apart and
+rebuilt two nets, ``_000373_`` among them, whose estimate from their
+global routes then read the endpoint as repaired. The pass routed those
+two nets again, and its fix pass found the same corner-spacing marker a
+third time and routed the pair again with 1,793 neighbours left ordinary;
+the run was stopped there. The next flow keeps such a net's
 extracted parasitics, or its wire, where its pins are unchanged.
 
 Time

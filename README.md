@@ -103,8 +103,10 @@ Open, and left as they are:
 - the ECO's estimate of a net that its repair rebuilds with unchanged pins
   comes from global routes and is slower than the routed wire, so an
   endpoint behind such a net (`u_average.line_read` in run 16, at +5.87 ps
-  after two passes) is judged repaired and is not; each pass's fix pass
-  also routed that net again for the same marker;
+  after two passes) is judged repaired and is not. Run 16's third pass
+  repaired it from +5.87 ps to +8.54 ps by that estimate alone, with no
+  cell added, resized or moved. Each pass's fix pass also routed that net
+  again for the same marker;
 - detailed routing's memory with decap: the router peaked at 44,806 MB by
   its own figure and 43.57 GiB resident sampled (run 16), 0.4 GiB under the
   44 GiB budget. Decap adds about 1.2 GB at the same point of the first
