@@ -249,7 +249,7 @@ Release 1.1 review
        6 ps worse.
      - high
      - The goal is ``hold_slack_ns`` at least 0.006. Global routing
-       repairs hold to 12 ps and the ECO to 8.5 ps, with up to three passes
+       repairs hold to 12 ps and the ECO to 8.5 ps, with a second pass
        while hold after extraction is below 6 ps (``doc/plan.rst``, Hold
        margin).
      - the goal in the 1.1 sign-off

@@ -673,7 +673,7 @@ extraction still found 18 under 8.5 ps and the worst at +1.35 ps. On
 1.35 ps: the net from ``co_flush`` was rebuilt and estimated at 10.7 fF
 against 7.45 fF routed, and a clock leaf net that passed a new cell was
 routed again and reached ``co_flush`` 3.9 ps sooner. A later pass repairs
-from the extraction of the pass before, so the ECO runs up to three passes
+from the extraction of the pass before, so the ECO runs a second pass
 while hold after extraction is under the goal.
 
 =======================  ==========  ==============================================
@@ -682,8 +682,7 @@ Margin                   Value       Derivation
 Sign-off goal            6.0 ps      flat chip timing reads up to 6 ps worse
 ECO hold margin          8.5 ps      goal, 1.4 ps gap of run 14's small second
                                      pass, 1.1 ps for its spread
-ECO passes               up to 3     a pass's estimate missed its extraction by up
-                                     to 12 ps on the nets it rebuilt
+ECO passes               up to 2     a third changed no cell in run 16 (below)
 ECO setup margin         5.0 ps      setup at SS aims at +5 ps
 Tree hold margin         10 ps       at 20 ps, 20,411 buffers and setup -72.6 ps
 Global-route margin      12 ps       leaves half the endpoints to the ECO that
@@ -697,7 +696,8 @@ under 8.5 ps, where run 14's held -6.54 ps with 439. Two ECO passes left
 pass's repair rebuilt with its pins unchanged and then judged from its
 global route; that estimate, not the margins, keeps the goal out of reach
 (``runs/16-layout.rst``, Hold). A third pass's repair raised that endpoint
-from +5.87 ps to +8.54 ps by its estimate while changing no cell.
+from +5.87 ps to +8.54 ps by its estimate while changing no cell, so the
+ECO keeps at most two passes.
 
 Floorplan
 =========
@@ -972,7 +972,7 @@ final wires. The repair times a net that it changes from that net's global
 route, and the wire that the router then draws can be faster, so where that
 extraction still misses setup, or leaves hold under the goal, in either
 mode, another pass repairs again from it, with its own fix pass and
-extraction, for at most three passes.
+extraction, for at most two passes.
 The final stage fills what the decap cells and the ECO left of every row with
 plain fill cells and writes the database, DEF and netlist, and KLayout streams the GDS from the DEF with the
 kit's cell layouts. The SRAMs and the sensor have no layout in the kit and

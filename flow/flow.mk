@@ -8,13 +8,12 @@ DNR_THREADS ?= 8
 DNR_ROUTE_THREADS ?= 12
 # Rounds of the ECO's fix pass at most.
 ECO_FIX_ROUNDS ?= 3
-# ECO passes at most: each repairs what the wires of the one before still
-# miss. In a trial on a copy of run 14's routed database a first pass at the
-# 8.5 ps hold margin left 18 of 439 functional endpoints under that margin,
-# since the repair estimates the nets it rebuilds from global routes, which
-# put up to 12 ps more hold on them than their extraction, and clock leaf
-# nets that pass a new cell are routed again.
-ECO_PASSES ?= 3
+# ECO passes at most: a second repairs what the first one's wires still
+# miss. A third does not help while the repair judges a net that it rebuilds
+# with unchanged pins from that net's global route: in run 16 (commit
+# 5628d7c) the third pass raised its worst endpoint from +5.87 ps to +8.54 ps
+# by that estimate alone, changing no cell, and took as long as the second.
+ECO_PASSES ?= 2
 # Hold in ps below which an ECO pass is followed by another, read from
 # sign-off's goal on hold_slack_ns in the project's configuration.
 ECO_HOLD_GOAL_PS := $(shell python3 -c 'import tomllib; goals = tomllib.load(open("signoff/dnr.toml", "rb")).get("goal", []); print(*[1000 * g["min"] for g in goals if g["figure"] == "hold_slack_ns"])')

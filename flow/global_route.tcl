@@ -41,7 +41,7 @@ global_route -end_incremental -congestion_report_file $build/reports/global_rout
 # endpoints under 12 ps once routed; the widest gaps are SRAM data inputs,
 # whose long shared nets the estimate makes slow. A margin of 12 ps here
 # would have left 213 of those endpoints under 8.5 ps after routing, against
-# 435 at the 5 ps of runs 11 to 14. (In run 10's flow, before the clock
+# 435 at the 5 ps of runs 11 to 14; run 16 (commit 5628d7c) left 80. (In run 10's flow, before the clock
 # gates joined the register tree, a 10 ps margin here spent 22 minutes and
 # added 12 buffers.)
 estimate_parasitics -global_routing

@@ -82,7 +82,8 @@ rebuilt two nets, ``_000373_`` among them, whose estimate from their
 global routes then read the endpoint as repaired. The pass routed those
 two nets again, and its fix pass found the same corner-spacing marker a
 third time and routed the pair again with 1,793 neighbours left ordinary;
-the run was stopped there. The next flow keeps such a net's
+the run was stopped there. After this run the flow went back to at most
+two ECO passes. The next flow keeps such a net's
 extracted parasitics, or its wire, where its pins are unchanged.
 
 Time

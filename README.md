@@ -77,13 +77,15 @@ sign-off and the project's own checks. `make views-repeat` (in `make test`)
 writes every view twice and holds them equal byte for byte.
 
 Release 1.1 is under way on the same RTL, pins and outline. Its scripts
-and checks are in the main branch. Run 16 took them from an empty build
-folder through detailed routing and two ECO passes (`runs/16-layout.rst`);
+and checks are in the main branch. Run 16 took them, at commit 5628d7c
+(the stages up to the tree at 76c6e58, whose inputs to them are the same),
+from an empty build folder through detailed routing and two ECO passes
+(`runs/16-layout.rst`); every run 16 figure below is from that run;
 it is a measurement, not the release, and its views are not committed:
 
 | Item | State | Where |
 |---|---|---|
-| Hold margin | sign-off goal `hold_slack_ns` at least 0.006; global routing repairs hold to 12 ps, the ECO to 8.5 ps with up to three passes while hold after extraction is under 6 ps. Run 16: routed hold +0.74 ps with 80 endpoints under 8.5 ps (run 14: -6.54 ps, 439); after two ECO passes +5.87 ps by the ECO's extraction | `doc/plan.rst`, Hold margin |
+| Hold margin | sign-off goal `hold_slack_ns` at least 0.006; global routing repairs hold to 12 ps, the ECO to 8.5 ps with a second pass while hold after extraction is under 6 ps. Run 16 (commit 5628d7c): routed hold +0.74 ps with 80 endpoints under 8.5 ps (run 14: -6.54 ps, 439); after two ECO passes +5.87 ps by the ECO's extraction | `doc/plan.rst`, Hold margin |
 | Timing models | an early and a late model per corner with the derates; check-views fails an arc more than 1 ps kind or 10 ps pessimistic. On run 14's final database every model is within 0.002 ps (commit 4853050) | `doc/integration.rst`, Timing models |
 | Spare cells | 80 groups of 14 LVT cells and 2 ties on a 30 um grid, made after global placement, flops clocked by the tree and off the chains; `check-spares` (tried on a copy of run 14's placement, commit 4bb018a). Run 16 placed 1,280 spare cells | `doc/plan.rst`, Spare cells |
 | Decap | DECAPx10, x6 and x4 after global routing, 7% of every 20 um square kept for the ECO; `check-gaps`. Run 16: 85,754 cells, 22,761 um2, 377.8 pF at TT | `doc/plan.rst`, Decap |
@@ -97,9 +99,11 @@ Open, and left as they are:
   3,364 s, most of it in the fix passes' router starts and window checks
   (`runs/16-layout.rst`, Time). Until the release's layout is built, the
   goal on hold fails on every layout signed off so far (runs 14 and 15
-  hold +0.61 ps at FF; `dnr:goals` in `signoff/pending`), and sign-off's
-  rebuilt check fails on the main branch, whose `handoff/` holds run 14's
-  layout as the 1.1 writers give it;
+  hold +0.61 ps at FF; `dnr:goals` in `signoff/pending`). The main
+  branch's `handoff/` holds run 14's layout as the 1.1 writers give it, so
+  sign-off's rebuilt check there would compare it with views of another
+  layout; no 1.1 layout has had its views written, and that check has not
+  been run against one;
 - the ECO's estimate of a net that its repair rebuilds with unchanged pins
   comes from global routes and is slower than the routed wire, so an
   endpoint behind such a net (`u_average.line_read` in run 16, at +5.87 ps
