@@ -659,18 +659,20 @@ again on its database, against detailed routing's database with its
 extraction, over the 2,759 functional endpoints under 12 ps once routed.
 The estimate was kinder by a median 0.9 ps, 4.9 ps at the 90th percentile
 and 21 ps at the 99th. The widest gaps (up to 29 ps) are SRAM data inputs
-at the end of long shared nets, which the estimate makes slow. At global
-routing's 5 ps margin, 435 of those endpoints were left under 8.5 ps after
-routing; a 12 ps margin would have left 213 (134 on flops, 79 on SRAM
-inputs). Global routing therefore repairs hold to 12 ps, and the ECO repairs
+at the end of long shared nets, which the estimate makes slow. Adding to
+each endpoint's routed slack what a repair to a given margin would add to
+its estimate, the comparison leaves 435 endpoints under 8.5 ps at global
+routing's 5 ps margin (439 were counted) and 213 at a 12 ps margin (134 on
+flops, 79 on SRAM inputs). Global routing therefore repairs hold to 12 ps, and the ECO repairs
 what routing leaves.
 
 The ECO's estimate of a net it rebuilds comes from global routes as well.
 In a trial of the ECO at 8.5 ps on a copy of run 14's routed database, the
 first pass repaired the 439 functional endpoints under 8.5 ps, and its
-extraction still found 18 under 8.5 ps and the worst at +1.35 ps. On
-``u_average.line_read`` the estimate read 13.1 ps where the extraction read
-1.35 ps: the net from ``co_flush`` was rebuilt and estimated at 10.7 fF
+extraction still found 18 under 8.5 ps and the worst at +1.35 ps. A
+replay of the functional hold repair on the same database read
+``u_average.line_read`` at 13.1 ps after the repair, where the trial's
+extraction read 1.35 ps: the net from ``co_flush`` was rebuilt and estimated at 10.7 fF
 against 7.45 fF routed, and a clock leaf net that passed a new cell was
 routed again and reached ``co_flush`` 3.9 ps sooner. A later pass repairs
 from the extraction of the pass before, so the ECO runs a second pass
