@@ -66,8 +66,8 @@ took that net apart and rebuilt it with its pins unchanged (the second
 pass lists it as a net without a wire; in the first, the fix pass, which
 checks only nets routed again, found a marker on it), so its wire was
 routed again, and the repair's estimate of it came from its global route:
-in the trial on run 14's database that estimate was 10.7 fF against 7.45 fF
-extracted, which put 6.7 ps of hold on the path that the extraction did
+in a replay of the functional hold repair on a copy of run 14's routed
+database that estimate was 10.7 fF against 7.45 fF extracted, which put 6.7 ps of hold on the path that the extraction did
 not find. The ECO's estimate therefore judged the endpoint repaired in
 every pass, and its extraction did not. In both passes the fix pass also
 found the same corner-spacing marker on M4 between ``_000373_`` and
