@@ -182,6 +182,44 @@ if {$repair} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
   }
 
+  # HOLD ENDPOINTS BY EXTRACTION
+  # Each endpoint below the hold margin at FF, in each mode, with its slack
+  # and the pins of every net of its data path. The repair judges a net
+  # that it changes from that net's global route. Where its hold repair
+  # tries a buffer and takes it back (the slew at the driver rose by more
+  # than a fifth, or setup fell below its margin), the net is rebuilt with
+  # the same pins but is then judged from that estimate, which can be kinder
+  # than its extraction: in run 16 (commit 5628d7c) co_flush to
+  # u_average.line_read read +5.87 ps by extraction and +8.54 ps after such a
+  # try, and no pass changed it.
+  proc net_pins {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    return [lsort [concat [lmap iterm [$net getITerms] {$iterm getName}] [lmap bterm [$net getBTerms] {$bterm getName}]]]
+  }
+  set hold_ends {}
+  foreach mode {func shift} {
+    read_mode constraints/dnr_$mode.sdc
+    foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack] {
+      set nets [dict create]
+      foreach pin [[$end path] pins] {
+        if {[dict exists $clock_pins [get_full_name $pin]]} {
+          break
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+          set name [get_full_name $net]
+          dict set nets $name [net_pins $name]
+        }
+      }
+      lappend hold_ends [list $mode [get_full_name [get_property $end endpoint]] [get_property $end slack] $nets]
+    }
+  }
+  read_mode constraints/dnr_func.sdc
+  puts "eco: [llength $hold_ends] endpoints below the hold margin by extraction over both modes"
+
   # GLOBAL ROUTES
   # On a routed database repair_timing estimates the nets that it changes
   # from global routes, so every net is routed globally first, with the
@@ -193,6 +231,58 @@ if {$repair} {
   # REPAIR
   # Setup at SS in functional mode, then hold in both modes (flow/timing.tcl).
   repair_modes $setup_margin $hold_margin 5
+
+  # HOLD DELAY CELLS
+  # An endpoint whose data-path nets all kept their pins through the repair
+  # keeps its extracted slack, whatever the repair's estimate now says. Each
+  # such endpoint below the margin gets an HB1 delay cell in front of its
+  # pin (about 10 ps at FF), kept only if setup at that pin, in the mode that
+  # found it, stays above the setup margin.
+  set hold_report [open $build/reports/eco_hold_cells.txt w]
+  set hold_added 0
+  set hold_left 0
+  set done [dict create]
+  foreach item $hold_ends {
+    lassign $item mode endpoint slack nets
+    if {[dict exists $done $endpoint]} {
+      continue
+    }
+    set kept 1
+    dict for {name pins} $nets {
+      if {[net_pins $name] ne $pins} {
+        set kept 0
+        break
+      }
+    }
+    if {!$kept} {
+      continue
+    }
+    dict set done $endpoint 1
+    set pin [get_pins -quiet $endpoint]
+    if {$pin eq ""} {
+      puts $hold_report [format "left %s %s %.2f ps: a port" $mode $endpoint $slack]
+      incr hold_left
+      continue
+    }
+    read_mode constraints/dnr_$mode.sdc
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] - x y
+    set cell [insert_buffer -buffer_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0] \
+      -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_hold]
+    set setup [get_property $pin slack_max]
+    if {$setup < $setup_margin} {
+      remove_buffers $cell
+      puts $hold_report [format "left %s %s %.2f ps: setup %.2f ps with a delay cell" $mode $endpoint $slack $setup]
+      incr hold_left
+    } else {
+      puts $hold_report [format "added %s %s %s %.2f ps, setup %.2f ps" [get_full_name $cell] $mode $endpoint $slack $setup]
+      incr hold_added
+    }
+  }
+  close $hold_report
+  read_mode constraints/dnr_func.sdc
+  puts "eco: $hold_added delay cells added in front of endpoints that kept their extracted paths below the hold margin, $hold_left left (reports/eco_hold_cells.txt)"
 
   # LEGALIZATION
   # Cells that kept their master are locked, so that only new and resized
@@ -409,7 +499,11 @@ if {$repair} {
   }
 
   set start [clock seconds]
-  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  # The router stops after ten iterations: in run 16 (commit 5628d7c) its
+  # iterations from the tenth to the sixtieth took 508 s of 943 and ended
+  # with five markers against the held wiring where the tenth had two, and
+  # the fix pass repaired them.
+  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 -droute_end_iter 10
   set markers [detailed_route_num_drvs]
   set route_seconds [expr {[clock seconds] - $start}]
 

@@ -118,7 +118,7 @@ $(eval $(call content_stamp,cts,$(CTS_INPUTS),$(DNR_THREADS)))
 $(eval $(call content_stamp,global_route,$(GLOBAL_ROUTE_INPUTS),$(DNR_THREADS)))
 $(eval $(call content_stamp,decap,$(DECAP_INPUTS),$(DNR_DECAP_SHARE)))
 $(eval $(call content_stamp,detail_route,$(DETAIL_ROUTE_INPUTS),$(DNR_ROUTE_THREADS)))
-$(eval $(call content_stamp,eco,$(ECO_INPUTS),$(DNR_THREADS) $(ECO_FIX_ROUNDS) $(ECO_PASSES) $(ECO_HOLD_GOAL_PS)))
+$(eval $(call content_stamp,eco,$(ECO_INPUTS),$(DNR_THREADS) $(DNR_ROUTE_THREADS) $(ECO_FIX_ROUNDS) $(ECO_PASSES) $(ECO_HOLD_GOAL_PS)))
 $(eval $(call content_stamp,final,$(FINAL_INPUTS),))
 $(eval $(call content_stamp,gds,$(GDS_INPUTS),))
 
@@ -185,14 +185,17 @@ $(DNR_BUILD)/detail_route.odb: $(STAMPS)/detail_route.sha
 # below sign-off's goal, a second pass repairs again from that extraction,
 # with its own fix pass and extraction. Pass 1 keeps the stage's log names;
 # pass 2 adds _2.
-ECO_FIX_RUN = DNR_ECO_FIX_STEP=$(1) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/eco_fix$${sfx}_$(1)_$$round.log flow/eco_fix.tcl
+# The ECO's sessions route and check, and nothing runs beside them, so they
+# take the router's thread count.
+ECO_RUN = openroad -no_init -no_splash -threads $(DNR_ROUTE_THREADS) -exit
+ECO_FIX_RUN = DNR_ECO_FIX_STEP=$(1) $(ECO_RUN) -log $(DNR_BUILD)/logs/eco_fix$${sfx}_$(1)_$$round.log flow/eco_fix.tcl
 $(DNR_BUILD)/eco.odb: $(STAMPS)/eco.sha
 	DNR_EXTRACT_DB=$(DNR_BUILD)/detail_route.odb DNR_EXTRACT_SPEF=$(DNR_BUILD)/detail_route.spef \
 		$(call TIMED,extract) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/extract.log flow/extract.tcl
 	@rm -f $(DNR_BUILD)/reports/eco_fix_* $(DNR_BUILD)/logs/eco_2.* $(DNR_BUILD)/logs/eco_fix_2_* $(DNR_BUILD)/logs/eco_slack_2.*
 	@pass=1; sfx=""; source_env=""; \
 	while true; do \
-		env $$source_env $(call TIMED,eco$${sfx}) $(OPENROAD_RUN) -log $(DNR_BUILD)/logs/eco$${sfx}.log flow/eco.tcl || { rm -f $@; exit 1; }; \
+		env $$source_env $(call TIMED,eco$${sfx}) $(ECO_RUN) -log $(DNR_BUILD)/logs/eco$${sfx}.log flow/eco.tcl || { rm -f $@; exit 1; }; \
 		start=$$(date +%s); round=1; \
 		while true; do \
 			$(call ECO_FIX_RUN,check) || { rm -f $@; exit 1; }; \
