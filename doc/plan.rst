@@ -678,28 +678,44 @@ routed again and reached ``co_flush`` 3.9 ps sooner. A later pass repairs
 from the extraction of the pass before, so the ECO runs a second pass
 while hold after extraction is under the goal.
 
+Run 16, the first layout of this flow, bore out the global-route margin:
+its routed extraction held +0.74 ps at FF with 80 functional endpoints
+under 8.5 ps, where run 14's held -6.54 ps with 439. Two ECO passes left
++5.87 ps, on ``u_average.line_read``. Each pass's repair rebuilt its net
+from ``co_flush`` with the pins unchanged, as the hold repair does when it
+takes back a buffer that it tried (it does so when the driver's slew rises
+by more than a fifth or setup falls below its margin), and then judged the
+rebuilt net from its global route. A third pass's repair raised that
+endpoint from +5.87 ps to +8.54 ps by that estimate while changing no
+cell (``runs/16-layout.rst``, Hold).
+
+The ECO therefore records, before its repair, every endpoint under its
+hold margin by extraction in either mode, with the pins of each net of its
+data path. After the repair, an endpoint whose data-path nets all kept
+their pins still has its extracted slack, whatever the repair's estimate
+says, and gets an HB1 delay cell in front of its pin (about 10 ps at FF),
+kept only if setup at that pin stays above the ECO's setup margin. A trial
+of one ECO pass on run 16's routed database, at commit bda8661 with six
+threads, recorded 138 endpoints; the repair added 75 hold buffers and the
+ECO 3 delay cells, one of them in front of ``u_average.line_read``. Its
+extraction gave hold +7.37 ps at FF in both modes (``u_band.tap_below[0]``)
+and setup +10.55 ps at SS, so no second pass would have run. In run 14 the
+ECO's last extraction and sign-off's gave the same hold, +0.61 ps.
+
 =======================  ==========  ==============================================
 Margin                   Value       Derivation
 =======================  ==========  ==============================================
 Sign-off goal            6.0 ps      flat chip timing reads up to 6 ps worse
 ECO hold margin          8.5 ps      goal, 1.4 ps gap of run 14's small second
                                      pass, 1.1 ps for its spread
-ECO passes               up to 2     a third changed no cell in run 16 (below)
+ECO delay cells          HB1         endpoints whose data paths the repair left,
+                                     judged by their extraction
+ECO passes               up to 2     a third changed no cell in run 16 (above)
 ECO setup margin         5.0 ps      setup at SS aims at +5 ps
 Tree hold margin         10 ps       at 20 ps, 20,411 buffers and setup -72.6 ps
 Global-route margin      12 ps       leaves half the endpoints to the ECO that
                                      5 ps left (run 14's estimate and extraction)
 =======================  ==========  ==============================================
-
-Run 16, the first layout of this flow, bore out the global-route margin:
-its routed extraction held +0.74 ps at FF with 80 functional endpoints
-under 8.5 ps, where run 14's held -6.54 ps with 439. Two ECO passes left
-+5.87 ps, on ``u_average.line_read``, whose net from ``co_flush`` each
-pass's repair rebuilt with its pins unchanged and then judged from its
-global route; that estimate, not the margins, keeps the goal out of reach
-(``runs/16-layout.rst``, Hold). A third pass's repair raised that endpoint
-from +5.87 ps to +8.54 ps by its estimate while changing no cell, so the
-ECO keeps at most two passes.
 
 Floorplan
 =========

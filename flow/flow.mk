@@ -9,10 +9,10 @@ DNR_ROUTE_THREADS ?= 12
 # Rounds of the ECO's fix pass at most.
 ECO_FIX_ROUNDS ?= 3
 # ECO passes at most: a second repairs what the first one's wires still
-# miss. A third does not help while the repair judges a net that it rebuilds
-# with unchanged pins from that net's global route: in run 16 (commit
-# 5628d7c) the third pass raised its worst endpoint from +5.87 ps to +8.54 ps
-# by that estimate alone, changing no cell, and took as long as the second.
+# miss. In run 16 (commit 5628d7c) a third pass changed no cell and took as
+# long as the second: its repair judged a net that it had rebuilt with
+# unchanged pins from that net's global route, which flow/eco.tcl now
+# replaces by the net's extraction and a delay cell.
 ECO_PASSES ?= 2
 # Hold in ps below which an ECO pass is followed by another, read from
 # sign-off's goal on hold_slack_ns in the project's configuration.

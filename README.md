@@ -85,7 +85,7 @@ it is a measurement, not the release, and its views are not committed:
 
 | Item | State | Where |
 |---|---|---|
-| Hold margin | sign-off goal `hold_slack_ns` at least 0.006; global routing repairs hold to 12 ps, the ECO to 8.5 ps with a second pass while hold after extraction is under 6 ps. Run 16 (commit 5628d7c): routed hold +0.74 ps with 80 endpoints under 8.5 ps (run 14: -6.54 ps, 439); after two ECO passes +5.87 ps by the ECO's extraction | `doc/plan.rst`, Hold margin |
+| Hold margin | sign-off goal `hold_slack_ns` at least 0.006; global routing repairs hold to 12 ps, the ECO to 8.5 ps, with delay cells in front of endpoints whose paths its repair left, and a second pass while hold after extraction is under 6 ps. Run 16 (commit 5628d7c): routed hold +0.74 ps with 80 endpoints under 8.5 ps (run 14: -6.54 ps, 439); after two ECO passes +5.87 ps by the ECO's extraction. One pass of the ECO of commit bda8661 on run 16's routed database: +7.37 ps | `doc/plan.rst`, Hold margin |
 | Timing models | an early and a late model per corner with the derates; check-views fails an arc more than 1 ps kind or 10 ps pessimistic. On run 14's final database every model is within 0.002 ps (commit 4853050) | `doc/integration.rst`, Timing models |
 | Spare cells | 80 groups of 14 LVT cells and 2 ties on a 30 um grid, made after global placement, flops clocked by the tree and off the chains; `check-spares` (tried on a copy of run 14's placement, commit 4bb018a). Run 16 placed 1,280 spare cells | `doc/plan.rst`, Spare cells |
 | Decap | DECAPx10, x6 and x4 after global routing, 7% of every 20 um square kept for the ECO; `check-gaps`. Run 16: 85,754 cells, 22,761 um2, 377.8 pF at TT | `doc/plan.rst`, Decap |
@@ -104,13 +104,12 @@ Open, and left as they are:
   sign-off's rebuilt check there would compare it with views of another
   layout; no 1.1 layout has had its views written, and that check has not
   been run against one;
-- the ECO's estimate of a net that its repair rebuilds with unchanged pins
-  comes from global routes and is slower than the routed wire, so an
-  endpoint behind such a net (`u_average.line_read` in run 16, at +5.87 ps
-  after two passes) is judged repaired and is not. Run 16's third pass
-  repaired it from +5.87 ps to +8.54 ps by that estimate alone, with no
-  cell added, resized or moved. Each pass's fix pass also routed that net
-  again for the same marker;
+- the ECO's repair still judges a net that it rebuilds with unchanged pins
+  from its global route. Since commit bda8661 the ECO judges every endpoint
+  whose data path the repair left by its extraction instead, and puts a
+  delay cell in front of it; a trial of one pass on run 16's routed
+  database (six threads) gave hold +7.37 ps by the ECO's extraction
+  (`doc/plan.rst`, Hold margin). No layout has been built with it yet;
 - detailed routing's memory with decap: the router peaked at 44,806 MB by
   its own figure and 43.57 GiB resident sampled (run 16), 0.4 GiB under the
   44 GiB budget. Decap adds about 1.2 GB at the same point of the first
