@@ -35,6 +35,8 @@ Run   Commit    Stage reached        WNS       TNS        Hold    Overflow  DRC 
                 release sign-off
 16    5628d7c   routed, two ECO      +10.6     0          +5.9    0         0 routing  \-      136,830
                 passes
+17    a12e4fd   routed, ECO, GDS,    +10.5     0          +7.4    0         1 routing  20,786  136,829
+                record run
 ====  ========  ===================  ========  =========  ======  ========  =========  ======  =========
 
 Run 03's area is the placed design area (46,950 um2) less the macros. Runs 04,
@@ -64,17 +66,23 @@ its slack is the ECO's own extraction after the second pass (setup at SS,
 hold at FF, both modes), its DRC count the router's and the fix pass's,
 and its cells those of global routing without taps or decap plus the 79
 ECO buffers. It was not signed off.
+Run 17 is the layout of the 1.1 flow built for release 1.1 (``make
+detail-route`` at commit 2846ccb, the rest at a12e4fd); its figures come
+from its record run of sign-off (setup at SS, hold at FF, both modes, cell
+area), its DRC count is that run's routing check (one short on M4 with
+VSS, made by detailed routing), and its cells are the final stage's count
+without taps, fill and decap. Its record run failed, so it is not
+released.
 Records: 01-lane-count.rst, 02-coarse-start.rst, 03-default-mapping.rst,
 04-delay-mapping.rst, 05-pipelined.rst, 06-slvt-repair.rst, 07-first-full-pass.rst, 08-frozen-rtl.rst, 09-kept-names.rst,
 10-routed.rst, 11-closure.rst, 12-release.rst, 13-release.rst,
-14-release.rst, 15-release.rst, 16-layout.rst.
+14-release.rst, 15-release.rst, 16-layout.rst, 17-release.rst.
 
-``runs/signoff.csv`` holds the main figures of run 14, as written by
-``signoff run signoff/dnr.toml --record`` on run 14's build folder after its
-release sign-off; sign-off's record check holds later runs to them. Until
-then it held run 11's figures, and run 14's release sign-off passed its
-record check against those. Run 15's release sign-off passed its record
-check against run 14's figures (17 of 17), and its figures are equal to
-them. ``runs/final.png`` is run 14's final layout as
+``runs/signoff.csv`` holds the main figures of run 17, as written by
+``signoff run signoff/dnr.toml --record`` on run 17's build folder; that
+run failed sign-off (``17-release.rst``), so the figures are those of an
+unreleased layout. Before it the file held run 14's figures, written after
+run 14's release sign-off, against which run 15's release sign-off passed
+its record check (17 of 17). ``runs/final.png`` is run 17's final layout as
 ``flow/picture.py`` draws it from the final DEF (``make final``), and
 ``runs/place.png`` the placement of run 06, drawn the same way.

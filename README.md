@@ -7,7 +7,7 @@ up to 512 pixels. It takes one pixel per cycle from the stripe-fetch DMA and
 returns YCbCr 4:2:2 to the tone mapper. The block is built flat in ASAP7 at
 1.188 GHz with 21 SRAM macros and a black-box thermal and voltage sensor.
 
-![Routed layout, run 14](runs/final.png)
+![Routed layout, run 17](runs/final.png)
 
 The block is **signed off**: release 1.0.1 (`doc/release.rst`) is commit
 978ffd5, whose release sign-off (`make signoff SIGNOFF_ARGS="-j 10
@@ -24,10 +24,13 @@ followed it, in commit 540eb54, because sign-off's rtl check asked for it
 
 The main branch after release 1.0.1 holds the flow of release 1.1: a hold
 margin for a flat chip timing, early and late timing models that carry the
-derates, spare-cell groups and decap. That flow has built one layout (run
-16), which took longer than the 3 h budget and was not signed off, so
-`make signoff` on the main branch builds a layout that no run has signed
-off, and `handoff/` holds run 14's layout as the 1.1 writers give it (see
+derates, spare-cell groups and decap. Run 17 built release 1.1's layout
+with it from an empty build folder (`runs/17-release.rst`). Its record run
+failed two checks, lvs (one short between VSS and `net12651`) and
+electrical (slew 352.8 ps against 320 ps at the `scan_out[15]` output
+buffer), and two project faults need rewriting for the spares, so it is
+not released, its views are not committed, and
+`handoff/` still holds run 14's layout as the 1.1 writers give it (see
 Status).
 
 ## Targets and results
@@ -77,41 +80,49 @@ sign-off and the project's own checks. `make views-repeat` (in `make test`)
 writes every view twice and holds them equal byte for byte.
 
 Release 1.1 is under way on the same RTL, pins and outline. Its scripts
-and checks are in the main branch. Run 16 took them, at commit 5628d7c
-(the stages up to the tree at 76c6e58, whose inputs to them are the same),
-from an empty build folder through detailed routing and two ECO passes
-(`runs/16-layout.rst`); every run 16 figure below is from that run;
-it is a measurement, not the release, and its views are not committed:
+and checks are in the main branch. Run 17 took them from an empty build
+folder to a routed, filled and streamed layout and its views (`make
+detail-route` at commit 2846ccb, the rest at a12e4fd, whose changes the
+stages before the ECO do not read), and a record run of sign-off ran on it
+(`runs/17-release.rst`). Run 16 was the first layout of this flow
+(`runs/16-layout.rst`). Figures below name their run:
 
 | Item | State | Where |
 |---|---|---|
-| Hold margin | sign-off goal `hold_slack_ns` at least 0.006; global routing repairs hold to 12 ps, the ECO to 8.5 ps, with delay cells in front of endpoints whose paths its repair left, and a second pass while hold after extraction is under 6 ps. Run 16 (commit 5628d7c): routed hold +0.74 ps with 80 endpoints under 8.5 ps (run 14: -6.54 ps, 439); after two ECO passes +5.87 ps by the ECO's extraction. One pass of the ECO of commit bda8661 on run 16's routed database: +7.37 ps | `doc/plan.rst`, Hold margin |
+| Hold margin | sign-off goal `hold_slack_ns` at least 0.006; global routing repairs hold to 12 ps, the ECO to 8.5 ps, with delay cells in front of endpoints whose paths its repair left, and a second pass while hold after extraction is under 6 ps. Run 17: routed hold +0.74 ps with 80 endpoints under 8.5 ps (run 14: -6.54 ps, 439); one ECO pass, 75 hold buffers and 3 delay cells, gave +7.37 ps at FF in both modes by the ECO's extraction (run 16's two passes: +5.87 ps) | `doc/plan.rst`, Hold margin |
 | Timing models | an early and a late model per corner with the derates; check-views fails an arc more than 1 ps kind or 10 ps pessimistic. On run 14's final database every model is within 0.002 ps (commit 4853050) | `doc/integration.rst`, Timing models |
-| Spare cells | 80 groups of 14 LVT cells and 2 ties on a 30 um grid, made after global placement, flops clocked by the tree and off the chains; `check-spares` (tried on a copy of run 14's placement, commit 4bb018a). Run 16 placed 1,280 spare cells | `doc/plan.rst`, Spare cells |
-| Decap | DECAPx10, x6 and x4 after global routing, 7% of every 20 um square kept for the ECO; `check-gaps`. Run 16: 85,754 cells, 22,761 um2, 377.8 pF at TT | `doc/plan.rst`, Decap |
+| Spare cells | 80 groups of 14 LVT cells and 2 ties on a 30 um grid, made after global placement, flops clocked by the tree and off the chains; `check-spares` (tried on a copy of run 14's placement, commit 4bb018a). Runs 16 and 17 placed 1,280 spare cells | `doc/plan.rst`, Spare cells |
+| Decap | DECAPx10, x6 and x4 after global routing, 7% of every 20 um square kept for the ECO; `check-gaps`. Runs 16 and 17: 85,754 cells, 22,761 um2, 377.8 pF at TT | `doc/plan.rst`, Decap |
 | ECO markers | the four markers on `_013150_` were false markers at the edge of a tile of the router's check; the fix pass now checks each new marker again over its own box | `runs/14-release.rst`, The markers on `_013150_` |
 
 Open, and left as they are:
 
-- release 1.1's layout has not been built. Run 16's stages through the
-  second ECO pass took 17,331 s against the 3 h budget: global routing
-  3,212 s (run 14: 1,212 s), the first ECO pass 4,734 s and the second
-  3,364 s, most of it in the fix passes' router starts and window checks
-  (`runs/16-layout.rst`, Time). Until the release's layout is built, the
-  goal on hold fails on every layout signed off so far (runs 14 and 15
-  hold +0.61 ps at FF; `dnr:goals` in `signoff/pending`). The main
-  branch's `handoff/` holds run 14's layout as the 1.1 writers give it, so
-  sign-off's rebuilt check there would compare it with views of another
-  layout; no 1.1 layout has had its views written, and that check has not
-  been run against one;
+- run 17's record run (`signoff run signoff/dnr.toml -j 10 --record`)
+  failed lvs and routing: one short between VSS and `net12651` on M4 at
+  (132.248, 42.648) um, a net that neither the ECO nor its fix pass
+  routed; the router's cause is not found. It
+  failed electrical too: the `scan_out[15]` output buffer sits at the
+  north edge, 234 um from its port at the south edge (as in run 14), and
+  its slew at SS is 352.8 ps against 320 ps. The release needs both
+  repaired, then its views committed, a record run, and the release
+  sign-off. The record run also failed faults: `views_order`, because a
+  direct `signoff run` does not write the copies that `make views-repeat`
+  writes; `slvt_share`, whose build stops on a dont_touch spare cell; and
+  `cell_in_keepout`, whose moved cell check-layout did not find in the
+  keep-out. The goal on hold passed there (+7.367 ps), so
+  `signoff/pending` is empty again (`runs/17-release.rst`, Record run);
+- the router's short with VSS was in the routed database before the ECO,
+  where detailed routing reported no marker; nothing in the flow checks
+  for markers outside the nets that the ECO routes;
+- the stages to GDS took 14,227 s in run 17 against the 3 h budget:
+  global routing 3,734 s, detailed routing 3,703 s, the ECO 3,647 s in one
+  pass (run 16: 8,098 s in two) (`runs/17-release.rst`, Time);
 - the ECO's repair still judges a net that it rebuilds with unchanged pins
-  from its global route. Since commit bda8661 the ECO judges every endpoint
-  whose data path the repair left by its extraction instead, and puts a
-  delay cell in front of it; a trial of one pass on run 16's routed
-  database (six threads) gave hold +7.37 ps by the ECO's extraction
-  (`doc/plan.rst`, Hold margin). No layout has been built with it yet;
-- detailed routing's memory with decap: the router peaked at 44,806 MB by
-  its own figure and 43.57 GiB resident sampled (run 16), 0.4 GiB under the
+  from its global route; the ECO judges the endpoints behind such nets by
+  their extraction instead and puts a delay cell in front of them (run 17:
+  3 cells);
+- detailed routing's memory with decap: the router peaked at 44,975 MB by
+  its own figure and 43.48 GiB resident sampled (run 17), 0.5 GiB under the
   44 GiB budget. Decap adds about 1.2 GB at the same point of the first
   iteration; fewer threads and other allocators change little, and the
   cause of the router's growth from 3.4 GB to about 40 GB in that
@@ -120,7 +131,9 @@ Open, and left as they are:
   run 14's ECO database, with a wire cut as the bad input; no `[[fault]]`
   covers it, since the pass repairs a real marker rather than failing;
 - run 12's tree stage mirrored one cell otherwise with the same inputs, and
-  the cause was not found. Runs 13, 14 and 15 gave one layout;
+  the cause was not found. Runs 13, 14 and 15 gave one layout, and runs 16
+  and 17 gave one routed layout (equal DEF and extraction), though their
+  database files differ by a few bytes that were not traced;
 - sign-off's deck samples 170 of the die's 850 windows;
 - the block is about 2.7 times the planned 50,000 cells.
 
