@@ -171,9 +171,12 @@ levels and record had nothing to judge. Its 15 figures went to
   ``slvt_share``'s build stopped on a spare cell (``[ERROR ODB-0368]
   Attempt to change master of dont_touch instance spare_062_xor2_0``); and
   ``cell_in_keepout`` moved ``clkload162`` into the keep-out, but
-  check-layout still found no instance within 6 um of the sensor. The
-  last two faults are the project's and need rewriting for the spares and
-  this layout; six faults are planted only at a release.
+  check-layout still found no instance within 6 um of the sensor. Six
+  faults are planted only at a release. After the record run the
+  ``slvt_share`` fault was changed to leave dont_touch cells alone, and a
+  faults-only run on run 17's build (``--only faults``) passed it, 8 of
+  10; ``cell_in_keepout`` failed there again, and lifting the moved cell's
+  placement status did not change that, so its cause is not found.
 
 Of the own checks, check-layout (utilization 51.94% at the start, 56.71%
 final; SLVT 958 of 146,454 cells; 1,120 spare cells and 160 spare tie

@@ -17,8 +17,10 @@ sensor = block.findInst("u_sensor")
 
 if args.kind == "slvt":
     # LVT logic cells swapped for their SLVT twins until 30% of the cells are SLVT.
+    # The spare cells are dont_touch, and odb refuses to change their masters.
     cells = [inst for inst in block.getInsts()
-             if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_SPACER"]
+             if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_SPACER"
+             and not inst.isDoNotTouch()]
     wanted = int(0.30 * len(cells)) - sum(1 for inst in cells if inst.getMaster().getName().endswith("_SL"))
     swapped = 0
     for inst in cells:

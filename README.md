@@ -28,8 +28,7 @@ derates, spare-cell groups and decap. Run 17 built release 1.1's layout
 with it from an empty build folder (`runs/17-release.rst`). Its record run
 failed two checks, lvs (one short between VSS and `net12651`) and
 electrical (slew 352.8 ps against 320 ps at the `scan_out[15]` output
-buffer), and two project faults need rewriting for the spares, so it is
-not released, its views are not committed, and
+buffer), and two project faults failed, so it is not released, its views are not committed, and
 `handoff/` still holds run 14's layout as the 1.1 writers give it (see
 Status).
 
@@ -107,9 +106,10 @@ Open, and left as they are:
   repaired, then its views committed, a record run, and the release
   sign-off. The record run also failed faults: `views_order`, because a
   direct `signoff run` does not write the copies that `make views-repeat`
-  writes; `slvt_share`, whose build stops on a dont_touch spare cell; and
-  `cell_in_keepout`, whose moved cell check-layout did not find in the
-  keep-out. The goal on hold passed there (+7.367 ps), so
+  writes; `slvt_share`, whose build stopped on a dont_touch spare cell
+  (it now leaves those cells alone and passed a faults-only run on run
+  17); and `cell_in_keepout`, whose moved cell check-layout did not find
+  in the keep-out, for a cause not found. The goal on hold passed there (+7.367 ps), so
   `signoff/pending` is empty again (`runs/17-release.rst`, Record run);
 - the router's short with VSS was in the routed database before the ECO,
   where detailed routing reported no marker; nothing in the flow checks
