@@ -182,8 +182,12 @@ Of the own checks, check-layout (utilization 51.94% at the start, 56.71%
 final; SLVT 958 of 146,454 cells; 1,120 spare cells and 160 spare tie
 cells, 85,754 decap cells and 310,423 fill cells counted apart),
 check-gaps (no 20 um square under 5% free in gaps of at least 8 sites,
-lowest 7.55%) and check-spares passed after the record run; the other own
-checks had not run when this record was written.
+lowest 7.55%), check-spares and check-views passed after the record run.
+check-views compared 388 arcs of each model with flat timing of the final
+database; no model is more than 0.002 ps kinder or 0.003 ps more
+pessimistic. check-scan-shift, check-xstate, bumps-check,
+check-sensor-ir and check-sensor-timing had not ended when this record was
+written.
 
 Not checked, and left
 =====================
