@@ -163,8 +163,9 @@ levels and record had nothing to judge. Its 15 figures went to
   judged the net's slew from estimates, and nothing after routing repairs
   slew.
 - goals: the goal on hold passed (+7.367 ps); the check failed only
-  because ``signoff/pending`` still listed ``dnr:goals``, which this record
-  removes.
+  because ``signoff/pending`` still listed ``dnr:goals``. That row is
+  removed, and the list now holds rows for routing, lvs, electrical and
+  faults with the figures above.
 - faults: 7 of 10. ``views_order`` failed without its fault because its
   command (``make views-compare``) reads the copies that ``make
   views-repeat`` writes, which a direct ``signoff run`` does not run;

@@ -109,8 +109,9 @@ Open, and left as they are:
   writes; `slvt_share`, whose build stopped on a dont_touch spare cell
   (it now leaves those cells alone and passed a faults-only run on run
   17); and `cell_in_keepout`, whose moved cell check-layout did not find
-  in the keep-out, for a cause not found. The goal on hold passed there (+7.367 ps), so
-  `signoff/pending` is empty again (`runs/17-release.rst`, Record run);
+  in the keep-out, for a cause not found. The goal on hold passed there (+7.367 ps), so its row left
+  `signoff/pending`, which now lists routing, lvs, electrical and faults
+  with these figures (`runs/17-release.rst`, Record run);
 - the router's short with VSS was in the routed database before the ECO,
   where detailed routing reported no marker; nothing in the flow checks
   for markers outside the nets that the ECO routes;
