@@ -196,6 +196,10 @@ Not checked, and left
 - The release sign-off has not run on this layout, and will not: the
   short and the slew above need a new layout or an ECO first.
 - The final stage's count of hold buffers leaves out the ECO's delay cells.
+- The ECO's branch that takes a delay cell back when setup at its pin
+  falls under the margin (``remove_buffers``) has not run in any trial or
+  run: all three cells kept over 500 ps of setup. The setup read there is
+  the repair's estimate, with the new cell's nets not yet estimated.
 - Why global and detailed routing took about 17% longer than in run 16 on
   the same inputs was not looked into; CI ran beside global routing in
   both runs, and the ECO trial beside run 17's.
