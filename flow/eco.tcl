@@ -4,6 +4,7 @@ source flow/platform.tcl
 source flow/slvt_flops.tcl
 source flow/timing.tcl
 source flow/eco_wires.tcl
+source flow/eco_checks.tcl
 
 # The first pass reads the routed database and its extraction. A second
 # pass reads the first pass's database and the extraction of its wires
@@ -57,6 +58,18 @@ proc worst_of {rows} {
   }
   return [list $setup $hold]
 }
+
+# CONTACT WITH THE POWER GRID
+# Nets of the source database whose routing touches a shape of the power
+# grid are routed again below (flow/eco_checks.tcl).
+set contact_nets [power_contact_nets $source_db $build/reports/eco_power_contacts.txt]
+puts "eco: [llength $contact_nets] nets touch the power grid"
+
+# SLEW BY EXTRACTION
+# Drivers of pins over their slew limit are resized below
+# (flow/eco_checks.tcl).
+set slew_rows [slew_violators]
+puts "eco: [llength $slew_rows] pins over their slew limit by extraction"
 
 # Worst slack before the ECO, in both modes at both corners.
 set before_rows [mode_slacks]
@@ -168,7 +181,7 @@ foreach row $swapped_rows {
 }
 
 file delete $build/reports/eco_changes.txt
-if {$repair} {
+if {$repair || [llength $slew_rows] || [llength $contact_nets]} {
   set changes [open $build/reports/eco_changes.txt w]
 
   # Masters, places and nets of every instance before the repairs.
@@ -181,6 +194,79 @@ if {$repair} {
     }
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
   }
+
+  # SLEW REPAIR
+  # The driver of each net with a pin over its slew limit takes the smallest
+  # equivalent cell of its threshold voltage whose slew at every pin of the
+  # net, on the same extracted wires, is at most 80% of the limit (the
+  # largest one where none is). The wire stays; the resized cell is placed
+  # again and its nets routed again below, and the hold repair after this
+  # sees the new cell. In a trial on run 17's routed database, scan_out[15]'s
+  # BUFx2 read 352.8 ps, a BUFx3 233.7 ps and a BUFx4 172.3 ps.
+  set slew_report [open $build/reports/eco_slew.txt w]
+  set slew_done [dict create]
+  foreach row $slew_rows {
+    lassign $row pin_name limit slew
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $pin_name]
+    }
+    if {$pin eq ""} {
+      error "eco: slew violator $pin_name not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set driver ""
+    if {$net ne ""} {
+      foreach net_pin [get_pins -quiet -of_objects $net] {
+        if {[$net_pin is_driver]} {
+          set driver $net_pin
+        }
+      }
+    }
+    if {$driver eq ""} {
+      puts $slew_report [format "left %s %.1f ps (at most %.1f): no driving cell" $pin_name $slew $limit]
+      continue
+    }
+    set inst [$driver instance]
+    set inst_name [get_full_name $inst]
+    if {[dict exists $slew_done $inst_name]} {
+      continue
+    }
+    dict set slew_done $inst_name 1
+    set cell [$inst liberty_cell]
+    set cell_name [get_name $cell]
+    if {![regexp {(_ASAP7_75t_[A-Z]+)$} $cell_name -> flavor]} {
+      error "eco: $inst_name is a $cell_name, outside the kit's naming"
+    }
+    set sizes [dict create]
+    foreach candidate [get_lib_cells *$flavor] {
+      set candidate_name [get_name $candidate]
+      if {$candidate_name ne $cell_name && ![dict exists $sizes $candidate_name]
+          && [sta::equiv_cells $cell $candidate] && [get_property $candidate area] > [get_property $cell area]} {
+        dict set sizes $candidate_name [list [get_property $candidate area] $candidate]
+      }
+    }
+    set net_pins [get_pins -of_objects $net]
+    set chosen ""
+    set chosen_slew ""
+    foreach item [lsort -real -index 0 [dict values $sizes]] {
+      lassign $item area candidate
+      replace_cell $inst $candidate
+      set chosen $candidate
+      set chosen_slew [net_slew $net_pins]
+      if {$chosen_slew <= 0.8 * $limit} {
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      puts $slew_report [format "left %s %.1f ps (at most %.1f): %s has no larger equivalent" $pin_name $slew $limit $cell_name]
+    } else {
+      puts $slew_report [format "resized %s %s %s, %s %.1f ps to %.1f ps (at most %.1f)" \
+        $inst_name $cell_name [get_name $chosen] $pin_name $slew $chosen_slew $limit]
+    }
+  }
+  close $slew_report
+  puts "eco: [dict size $slew_done] drivers resized for slew (reports/eco_slew.txt)"
 
   # HOLD ENDPOINTS BY EXTRACTION
   # Each endpoint below the hold margin at FF, in each mode, with its slack
@@ -370,6 +456,10 @@ if {$repair} {
         dict set reroute $net_name 1
       }
     }
+  }
+  foreach name $contact_nets {
+    dict set reroute $name 1
+    puts $changes "contact $name"
   }
   puts "eco: repairs [join [lmap {kind count} $counts {list $count $kind}] {, }]"
 

@@ -29,7 +29,7 @@ write_def $build/final.def
 write_verilog $build/final.v
 
 # CELL COUNT
-set counts [dict create cells 0 taps 0 fill 0 decap 0 clock_buffers 0 hold_buffers 0 slvt 0 spares 0]
+set counts [dict create cells 0 taps 0 fill 0 decap 0 clock_buffers 0 hold_buffers 0 eco_delay_cells 0 slvt 0 spares 0]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} {
@@ -54,8 +54,13 @@ foreach inst [$block getInsts] {
   if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
     dict incr counts clock_buffers
   }
-  if {[string match hold* [$inst getName]]} {
+  # Hold buffers of the repairs, and the delay cells that the ECO puts in
+  # front of endpoints whose paths it left alone (also counted apart).
+  if {[string match hold* [$inst getName]] || [string match eco_hold* [$inst getName]]} {
     dict incr counts hold_buffers
+  }
+  if {[string match eco_hold* [$inst getName]]} {
+    dict incr counts eco_delay_cells
   }
   if {[string match spare_* [$inst getName]]} {
     dict incr counts spares

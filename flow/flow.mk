@@ -102,7 +102,7 @@ CTS_INPUTS := $(DNR_BUILD)/stitch.odb flow/platform.tcl flow/timing.tcl flow/cts
 GLOBAL_ROUTE_INPUTS := $(DNR_BUILD)/cts.odb flow/platform.tcl flow/timing.tcl flow/global_route.tcl constraints/dnr_func.sdc constraints/dnr_shift.sdc $(SENSOR_LIB_FF)
 DECAP_INPUTS := $(DNR_BUILD)/global_route.odb flow/platform.tcl flow/decap.tcl flow/decap_cells.tsv
 DETAIL_ROUTE_INPUTS := $(DNR_BUILD)/decap.odb flow/platform.tcl flow/detail_route.tcl
-ECO_INPUTS := $(DNR_BUILD)/detail_route.odb flow/platform.tcl flow/slvt_flops.tcl flow/timing.tcl flow/extract.tcl flow/eco.tcl flow/eco_wires.tcl flow/eco_fix.tcl flow/eco_slack.tcl constraints/dnr_func.sdc constraints/dnr_shift.sdc $(SENSOR_LIB_FF)
+ECO_INPUTS := $(DNR_BUILD)/detail_route.odb flow/platform.tcl flow/slvt_flops.tcl flow/timing.tcl flow/extract.tcl flow/eco.tcl flow/eco_wires.tcl flow/eco_checks.tcl flow/power_contacts.py flow/eco_fix.tcl flow/eco_slack.tcl constraints/dnr_func.sdc constraints/dnr_shift.sdc $(SENSOR_LIB_FF)
 FINAL_INPUTS := $(DNR_BUILD)/eco.odb flow/platform.tcl flow/slvt_flops.tcl flow/final.tcl flow/picture.py constraints/dnr_func.sdc
 GDS_INPUTS := $(DNR_BUILD)/final.def flow/stream.py $(SENSOR_LEF)
 

@@ -97,13 +97,13 @@ def check(odb_path, netlist):
     decap = [inst for inst in spacers if inst.getMaster().getName().startswith("DECAP")]
     fill = [inst for inst in spacers if not inst.getMaster().getName().startswith("DECAP")]
     groups = {inst.getName().split("_")[1] for inst in spares if inst.getName().count("_") >= 2}
-    for label, insts, detail in (("logic cells", logic, "buffers and ties included"),
-                                 ("taps", taps, ""),
-                                 ("spare cells", spare_cells, f"in {len(groups)} groups"),
-                                 ("spare tie cells", spare_ties, ""),
-                                 ("decap cells", decap, ""),
-                                 ("fill cells", fill, "")):
-        print(f"note  {label:<22} {len(insts)} cells, {area(insts):.1f} um2" + (f", {detail}" if detail else ""))
+    for label, members, detail in (("logic cells", logic, "buffers and ties included"),
+                                   ("taps", taps, ""),
+                                   ("spare cells", spare_cells, f"in {len(groups)} groups"),
+                                   ("spare tie cells", spare_ties, ""),
+                                   ("decap cells", decap, ""),
+                                   ("fill cells", fill, "")):
+        print(f"note  {label:<22} {len(members)} cells, {area(members):.1f} um2" + (f", {detail}" if detail else ""))
     placed_area = area(placed)
     print(f"note  {'final utilization':<22} {100 * (placed_area + macro_area) / core_area:.2f}% "
           f"({placed_area:.1f} um2 of {len(placed)} cells, taps, ties and spares included, and "
