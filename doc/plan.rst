@@ -973,6 +973,26 @@ special wire as a centre line and extends it by half its width at each end,
 so each held box is drawn that much shorter, or held wires would reach past
 their via enclosures and hide corner spacing from the router.
 
+Two more findings of the routed database send nets into that reroute, even
+where timing needs no repair. Detailed routing can leave a short against the
+power grid without a marker: in run 17 a patch that the router added at a
+via of ``net12651`` on M4 touched a VSS via of the grid over 1 nm, and only
+sign-off's routing check found it. So every signal and clock net whose
+wires, vias or patches overlap or touch a shape of a power or ground net on
+the same layer is routed again; the patches are read from a DEF of the same
+database, since the database's path iterator does not give them. The scan
+takes about 70 s, and finds ``net12651`` on run 17's routed database and
+nothing else. And the repairs before routing judge slew from estimates: in
+run 17 the BUFx2 that drives ``scan_out[15]``, 234 um from its port, read
+352.8 ps at SS by extraction against the 320 ps limit. The driver of every
+net with a pin over its slew limit by extraction therefore takes the
+smallest equivalent cell of its threshold voltage whose slew at every pin
+of the net, on the same extracted wire, is at most 80% of the limit (on run
+17's routed database a BUFx4, 172.3 ps; a BUFx3 gave 233.7 ps). The cell is
+placed again and its nets routed again with the rest. After the fix pass,
+the ECO's last step lists the pins still over their limit by its own
+extraction and stops the flow if any net touches the power grid.
+
 A fix pass then runs the router's own check, in 20 um windows, over every
 net that the ECO routed. The check works in tiles of 7 x 7 gcells and reads
 the shapes within 4 um of each tile, and a tile can report a false marker
