@@ -988,7 +988,7 @@ run 17 the BUFx2 that drives ``scan_out[15]``, 234 um from its port, read
 net with a pin over its slew limit by extraction therefore takes the
 smallest equivalent cell of its threshold voltage whose slew at every pin
 of the net, on the same extracted wire, is at most 80% of the limit (on run
-17's routed database a BUFx4, 172.3 ps; a BUFx3 gave 233.7 ps). The cell is
+17's routed database a BUFx3, 233.7 ps, in run 18). The cell is
 placed again and its nets routed again with the rest. After the fix pass,
 the ECO's last step lists the pins still over their limit by its own
 extraction and stops the flow if any net touches the power grid.
