@@ -1,16 +1,16 @@
 name,figure,value
 dnr,bench_cycles,27653
 dnr,bench_mpix_per_s,1111
-dnr,cell_area_um2,20785.6
+dnr,cell_area_um2,20785.7
 dnr,core_area_um2,79099.4
 dnr,die_area_um2,81582.7
 dnr,excepted_endpoints,432
 dnr,exceptions,24
-dnr,hold_slack_ns,0.007367
+dnr,hold_slack_ns,0.007366
 dnr,max_delays_ns,12.5251
 dnr,period_ns,0.8417
 dnr,power_mw,181.79
-dnr,setup_slack_ns,0.010545
+dnr,setup_slack_ns,0.010543
 dnr,synth_cells,125690
 dnr,timed_endpoints,100370
-dnr,wire_length_um,856416
+dnr,wire_length_um,856420
