@@ -222,16 +222,19 @@ Release 1.1 review
        from ``pix_clk``, with D, SI and SE tied low. Stitching and the scan
        shift check skip the ``spare_`` prefix.
      - CI's run to global placement with the spares; ``check-scan-shift``
-       on the 1.1 netlist
-     - open
+       on run 18's final netlist (16 chains, 23,950 flops, 160 spare flops
+       left out) and ``check-spares`` (160 spare flops clocked from
+       ``pix_clk``) in release 1.1's sign-off, both passing
+     - closed
    * - U2
      - An ``[[allow]]`` entry for the spares matches nothing, because tied
        inputs and open outputs give no structure finding, so the entry
        fails the structure check.
      - high
      - No ``[[allow]]`` entry for the spares.
-     - the structure check of the 1.1 sign-off
-     - open
+     - the structure check of release 1.1's sign-off (run 18), passing
+       with no ``[[allow]]`` entry for the spares
+     - closed
    * - U3
      - A one-sided check-views no longer catches a view fault that adds
        30 ps to a setup arc, since that only makes the model pessimistic,
@@ -241,9 +244,9 @@ Release 1.1 review
        more pessimistic than flat timing with the derates. The faults plant
        a late model's setup arc 5 ps kind (``views_late_kind``) and an
        early model's clock-to-output arc 5 ps late (``views_early_output``).
-     - the faults check of the 1.1 release sign-off; both faults failed
-       check-views by hand on run 14's final database with the new writers
-     - open
+     - the faults check of release 1.1's release sign-off (run 18): 16 of
+       16 faults failed their commands, both view faults among them
+     - closed
    * - U4
      - A +5 ps hold goal leaves -1 ps in a chip that reads a block's hold
        6 ps worse.
@@ -252,8 +255,9 @@ Release 1.1 review
        repairs hold to 12 ps and the ECO to 8.5 ps, with a second pass
        while hold after extraction is below 6 ps (``doc/plan.rst``, Hold
        margin).
-     - the goal in the 1.1 sign-off
-     - open
+     - the goal in release 1.1's sign-off (run 18): hold 0.007366 ns at
+       FF in both modes, passing
+     - closed
    * - U5
      - Late clock-to-output arcs are 2.7 ps kind even without derates
        (``out_data[14]`` at SS, 15 fF), because flat timing charges the
@@ -261,6 +265,6 @@ Release 1.1 review
      - medium
      - Each clock-to-output table is moved to the derated flat arrival at
        the port's load, which counts the wire to the pin.
-     - check-views at SS, TT and FF on the 1.1 views; on run 14's final
-       database the worst kindness of every model is at most 0.002 ps
-     - open
+     - check-views at SS, TT and FF on release 1.1's views (run 18): the
+       worst kindness of every model is at most 0.002 ps, passing
+     - closed

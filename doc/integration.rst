@@ -9,11 +9,12 @@ the south edge. The ports and their behaviour are defined in the block
 specification (section Ports) and the interface specification. These notes
 give what chip integration needs beyond them.
 
-Every figure below is marked with the run that produced it. The figures are
-those of run 14's layout, which is release 1.0 and, built again as run 15,
-release 1.0.1 (see `Status`_). ``handoff/`` holds the views that the release
-1.1 writers give for that layout. Release 1.0.1's own views are those of its
-commit (``doc/release.rst``).
+Every figure below is marked with the run that produced it. The figures
+are those of run 18's layout, which is release 1.1, where they were
+measured again; figures marked run 14 are those of release 1.0 and 1.0.1,
+whose pins, outline and power grid release 1.1 keeps (see `Status`_).
+``handoff/`` holds release 1.1's views. Release 1.0.1's views are those of
+its commit (``doc/release.rst``).
 
 Outline and pins
 ================
@@ -25,7 +26,8 @@ the supply straps, which are the VDD and VSS pins (see `Power`_).
 
 Signal pins are 84 x 24 nm on M4 at the west and east edges and 24 x 84 nm
 on M5 at the north and south edges. The LEF gives each pin's exact place;
-the spans below are run 14's, equal to run 13's.
+the spans below are run 14's, equal to run 13's and to run 18's, whose LEF
+is byte for byte the same.
 
 =====  =====  ===========================================================  =========================
 Edge   Layer  Ports                                                        Span (um, run 14)
@@ -49,13 +51,13 @@ Clocks
 phase relation between them. In scan shift both run at 100 MHz. Each clock
 pin drives its own tree inside the block. The insertion delay is the mean
 arrival of the clock at the block's registers, from sign-off's timing in
-functional mode with 5% OCV (run 14):
+functional mode with 5% OCV (run 18; run 14's were within 2 ps):
 
 ==========  =========  =========  =========
 Clock       SS         TT         FF
 ==========  =========  =========  =========
-pix_clk     468.7 ps   375.0 ps   321.7 ps
-ring_clk    181.7 ps   137.5 ps   112.7 ps
+pix_clk     467.1 ps   373.0 ps   319.4 ps
+ring_clk    182.4 ps   137.9 ps   112.9 ps
 ==========  =========  =========  =========
 
 The timing models carry the earliest and the latest register of each tree,
@@ -73,17 +75,20 @@ and every input is driven by ``BUFx4_ASAP7_75t_L`` in the block's
 constraints.
 
 The slack left inside each budget, from sign-off's flat timing in functional
-mode with 5% OCV and the specification's uncertainty (run 14):
+mode with 5% OCV and the specification's uncertainty: the worst of each
+group among the slacks that the record run of run 18 wrote for every
+endpoint (``timing/func/SS/sta.tsv`` and ``timing/func/FF/sta.tsv`` of its
+output):
 
 ================  =================  =====  ==================  =================
 Ports             Budget (max)       Load   Setup slack at SS   Hold slack at FF
 ================  =================  =====  ==================  =================
-in_* inputs       340 ps             \      +113.7 ps           +13.8 ps
-in_ready          340 ps             5 fF   +201.9 ps           +92.1 ps
-out_ready         420 ps             \      +45.5 ps            +5.0 ps
-out_* outputs     420 ps             15 fF  +77.8 ps            +54.5 ps
-ring_in_*         4.5 ns             \      +5,003 ps           +18.2 ps
-ring_out_*        4.5 ns             10 fF  +4,848 ps           +46.6 ps
+in_* inputs       340 ps             \      +105.2 ps           +30.3 ps
+in_ready          340 ps             5 fF   +196.0 ps           +94.2 ps
+out_ready         420 ps             \      +27.6 ps            +16.3 ps
+out_* outputs     420 ps             15 fF  +55.7 ps            +56.4 ps
+ring_in_*         4.5 ns             \      +5,004 ps           +16.7 ps
+ring_out_*        4.5 ns             10 fF  +4,846 ps           +47.2 ps
 scan and test     40% of the period  10 fF  \                   \
 ================  =================  =====  ==================  =================
 
@@ -93,35 +98,36 @@ The resets are asynchronous at the pins and are bounded inside the block
 Hold at the ports
 =================
 
-The flow repairs hold above the 10 ps hold uncertainty with 10 ps of margin
-after the clock tree, 5 ps at global routing and 2 ps in the ECO, so the
-routed block keeps only a few picoseconds: inside the block the worst hold
-slack at FF is +0.61 ps after the 10 ps uncertainty (run 14,
-``u_coarse.rd_data[33]`` to ``u_coarse.u_moments.slot_pixel[0][3]``). The
-block keeps no further margin for a flat timing of the chip, which may time
-these paths worse than the block's own sign-off (another derate, or clock
-paths shared with the chip's tree), so such a timing must keep its own.
-At zero external delay the port paths keep the hold slack in the table
-above, at least +5.0 ps at FF (run 14).
+The flow repairs hold above the 10 ps hold uncertainty with 12 ps of margin
+at global routing and 8.5 ps in the ECO, and sign-off's goal holds the
+worst hold slack at FF to at least 6 ps, which a flat timing of the chip
+may take up: it can time these paths 4 to 6 ps worse than the block's own
+sign-off (another derate, or clock paths shared with the chip's tree). In
+run 18 the worst hold slack inside the block at FF is +7.37 ps after the
+10 ps uncertainty, in both modes (``u_band.stage[3][12]`` to
+``u_band.tap_below[0]``; run 14: +0.61 ps). A chip timing that reads the
+block worse than that must keep its own margin. At zero external delay the
+port paths keep the hold slack in the table above, at least +16.3 ps at FF
+(run 18).
 
 The timing models carry the specification's derates, and each corner has an
 early model for hold with the earliest clock-to-output arcs (see `Timing
 models`_). A top that reads them as described there times the block's ports
 within the bounds of check-views (see `Model accuracy`_), which gives these
-figures for the models written from run 14's final database by the release
-1.1 writers. Kindness is the model's slack minus flat slack with the
-derates, and pessimism is the reverse, each at the worst of the model's
-judged arcs.
+figures for release 1.1's models on run 18's final database, 388 arcs a
+model, in the release sign-off's own checks. Kindness is the model's slack
+minus flat slack with the derates, and pessimism is the reverse, each at the
+worst of the model's judged arcs.
 
 =======  ==========  ===============================  ===============================
 Corner   Model       Worst kindness                   Worst pessimism
 =======  ==========  ===============================  ===============================
-SS       late        +0.002 ps (ring_in_data[26])     +0.002 ps (ring_in_data[11])
-SS       early       +0.002 ps (ring_in_data[26])     +0.002 ps (ring_in_data[11])
-TT       late        +0.002 ps (ring_in_data[14])     +0.002 ps (ring_in_data[4])
-TT       early       +0.002 ps (ring_in_data[14])     +0.002 ps (ring_in_data[4])
-FF       late        +0.001 ps (ring_in_data[31])     +0.002 ps (ring_in_data[10])
-FF       early       +0.001 ps (ring_in_data[31])     +0.002 ps (ring_in_data[10])
+SS       late        +0.002 ps (ring_in_data[15])     +0.002 ps (ring_in_data[20])
+SS       early       +0.002 ps (ring_in_data[15])     +0.002 ps (ring_in_data[20])
+TT       late        +0.001 ps (ring_in_data[27])     +0.002 ps (ring_in_data[9])
+TT       early       +0.001 ps (ring_in_data[27])     +0.002 ps (ring_in_data[9])
+FF       late        +0.001 ps (ring_in_data[9])      +0.002 ps (ring_in_data[19])
+FF       early       +0.001 ps (ring_in_data[9])      +0.002 ps (ring_in_data[19])
 =======  ==========  ===============================  ===============================
 
 Every one of these worst arcs is a setup arc of a ring input, whose slack
@@ -213,9 +219,9 @@ Body                            x 116.16 to 140.16 um, y 128.32 to 152.32 um,
                                 the height
 Keep-out                        x 110.16 to 146.23 um, y 122.31 to 158.49 um:
                                 no cells, no signal wires on M1 to M5
-Pin drop at TT, 0.7 V (run 14)  VDD 1.105 mV (0.16%), VSS 2.107 mV
+Pin drop at TT, 0.7 V (run 18)  VDD 1.110 mV (0.16%), VSS 2.113 mV
                                 (0.30%), limit 7.0 mV (1%)
-Interface slack at SS (run 14)  ctrl setup 3.33 ns, reading setup 1.32 ns
+Interface slack at SS (run 18)  ctrl setup 3.33 ns, reading setup 1.31 ns
 ==============================  ==============================================
 
 The pin drop was computed with the bump plan below, which puts one VDD bump
@@ -244,19 +250,21 @@ Bump pad               16 um, contacting every M9 strap of its net under it,
 
 The SoC's bumps must be at these places or denser. The block's static drop
 counts from the bump points, so the drop from the bumps into the M9 straps
-adds to it, and the chip's budget must leave the block its 2.5%. On run 14
-the drop was 1.71% (11.9 mV) on VDD and 1.08% (7.5 mV) on VSS at TT.
+adds to it, and the chip's budget must leave the block its 2.5%. On run 18
+the drop was 1.71% (11.96 mV) on VDD and 1.08% (7.55 mV) on VSS at TT (run
+14: 11.94 mV and 7.55 mV).
 
-The block draws 181.0 mW at TT on the workload (run 14), of which 91.3 mW is
-in the SRAMs and the sensor. Their figures rest on the kit's Liberty and the
-specification's stated power, and the activity comes from a simulation
-without cell delays, so the total is an estimate.
+The block draws 181.8 mW at TT on the workload (run 18; run 14: 181.0 mW),
+of which 91.3 mW is in the SRAMs and the sensor. Their figures rest on the
+kit's Liberty and the specification's stated power, and the activity comes
+from a simulation without cell delays, so the total is an estimate. The
+kit has no Liberty for the decap cells, so their leakage is left out.
 
 Scan
 ====
 
 =======  ========  ==============  =============================================
-Chains   Clock     Flops (run 14)  Notes
+Chains   Clock     Flops (run 18)  Notes
 =======  ========  ==============  =============================================
 0 to 14  pix_clk   1,573 to 1,576  west to east; chain 0 holds 1,573, chains 3,
                                    7 and 11 hold 1,574, chain 1 holds 1,576 and
@@ -398,7 +406,7 @@ LEF's size and every pin shape with the database.
 - No arc may be more than 1 ps kinder than flat timing. The models are
   written from the same flat timing, so only the rounding of the written
   figures and OpenSTA's single-precision times separate them (0.002 ps at
-  most on run 14). 1 ps leaves room for a different reading of a table and
+  most on runs 14 and 18). 1 ps leaves room for a different reading of a table and
   still fails a model that is 5 ps kind.
 - No arc may be more than 10 ps more pessimistic than flat timing. That is
   1.2% of the pixel period, which is as much as we let a top lose at the
@@ -409,21 +417,25 @@ The resets, the clocks and the scan ports are not compared.
 Status
 ======
 
-- Run 14's layout is signed off. It was release 1.0 (run 14) and, built
-  again from a fresh clone of commit 978ffd5 in one command, release 1.0.1
-  (run 15, ``doc/release.rst``). Run 15's release sign-off (``make signoff
+- Run 18's layout is signed off as release 1.1 (commit 604f80b,
+  ``doc/release.rst``). Its release sign-off (``make signoff
   SIGNOFF_ARGS="-j 10 --release"``) ended in SIGNOFF PASS in both modes:
-  31 checks passed, routing, drc, ir, slack, faults and rebuilt among them,
-  and the pending list was empty. No port path and no sensor path misses;
-  the worst hold at FF inside the block is +0.61 ps (see `Hold at the
-  ports`_).
-- The project's own checks pass on run 15: layout, the sensor's pin drop and
-  interface timing, scan shift through all 16 chains, the bump map, the
-  four-state simulation of the final netlist, in which no control output is
-  unknown after reset, ``scan_out[15:0]`` included, and the views.
-- Release 1.0.1's views are those of commit 978ffd5: one timing model per
-  corner and the SDCs with their derates once per cell name. ``handoff/``
-  on the main branch holds the same layout as the release 1.1 writers give
-  it, an early and a late model per corner, which pass check-views at SS,
-  TT and FF on run 14's final database. Release 1.1 will replace them with
-  the views of its own layout, with spare cells and decap.
+  31 checks passed, routing, drc, ir, slack, goals, faults, rebuilt and
+  record among them, and the pending list was empty. No port path and no
+  sensor path misses; the worst hold at FF inside the block is +7.37 ps
+  (see `Hold at the ports`_).
+- The project's own checks pass on run 18: layout, the ECO's gaps, the
+  sensor's pin drop and interface timing, scan shift through all 16
+  chains, the four-state simulation of the final netlist, in which no
+  control output is unknown after reset, the bump map, the views and the
+  spare cells.
+- ``handoff/`` holds release 1.1's views: an early and a late model per
+  corner and both modes' SDCs. Release 1.0.1's views, one timing model per
+  corner, are those of commit 978ffd5 (run 15, run 14's layout).
+- The spare-cell groups (``spare_`` prefix, 80 groups on a 30 um grid,
+  each with four INVx1, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1,
+  an XOR2x1, a BUFx2 and two SDFHx1 off the chains, all LVT; the block
+  specification, Spare cells) are for metal-only fixes. Their inputs are
+  tied low through their own tie cells, the gates and ties are
+  dont_touch, the flops are clocked from ``pix_clk`` by the tree, and
+  every output is open.

@@ -2,6 +2,112 @@
 Releases
 ========
 
+Release 1.1
+===========
+
+Release 1.1 is commit 604f80b and run 18 (``runs/18-release.rst``): the RTL
+of commit 540eb54 with the pins and outline of release 1.0, through the
+flow of release 1.1, which adds a hold margin for a flat chip timing,
+early and late timing models that carry the derates, spare-cell groups and
+decap. It closes the hand-off review of release 1.0 (``doc/design_review.rst``,
+Release 1.1 review, U1 to U5).
+
+Its layout is run 17's through detailed routing, built from an empty build
+folder (``make detail-route`` at commit 2846ccb; ``runs/17-release.rst``),
+taken on by the ECO, final stage, stream and views of commit fb6ce0b in a
+copy of that build folder, whose earlier stages make kept by their content
+stamps. The ECO of fb6ce0b routes again the net that touched VSS in run 17
+and resizes the ``scan_out[15]`` output buffer for slew, the two findings
+that failed run 17's record run. The views were committed in commit
+95aa1f4, and the figures of the record run (``signoff run
+signoff/dnr.toml -j 10 --record``, SIGNOFF PASS, 2,043 s) in 604f80b.
+
+Verdict
+-------
+
+``make signoff SIGNOFF_ARGS="-j 10 --release"`` ran once, in the build
+folder of run 18 at commit 604f80b, at ``DNR_THREADS=8`` (detailed routing
+and the ECO at 12), so that make rebuilt nothing. It ended in **SIGNOFF
+PASS** in both modes: 31 checks passed, frozen, antenna and levels had
+nothing to judge, and the pending list was empty. The rebuilt check found
+the committed views equal to those written again (9 of 9), the faults
+check failed all 16 faults, the six release faults among them, and the
+record check found the figures equal to ``runs/signoff.csv`` (17 of 17).
+Every own check passed: layout, gaps, sensor pin drop, sensor timing, scan
+shift through all 16 chains, four-state reset, bump map, views and spares.
+The command took 3,340 s with nothing to rebuild: ``make views-repeat``,
+the release sign-off and the own checks.
+
+==================  ============================================================
+Figure              Run 18
+==================  ============================================================
+Setup at SS         +10.54 ps (func), +259.9 ps (shift)
+Hold at FF          +7.37 ps in both modes (goal at least +6 ps); +20.2 ps at SS
+Routing             0 violations, 0 opens of 137,634 nets, 0 shorts
+DRC                 no judged marker in 170 of 850 windows
+Static IR           VDD 1.71%, VSS 1.08%; sensor pins 0.159% and 0.302%
+Power               181.8 mW on the workload at TT
+Cells               136,829 without taps, fill and decap: 7,690 hold buffers,
+                    1,280 spare-group cells; 85,754 decap cells, 377.8 pF
+Timing models       388 arcs a model; at most +0.002 ps kinder and +0.002 ps
+                    more pessimistic than flat timing (check-views)
+==================  ============================================================
+
+Hand-off
+--------
+
+The text views are committed in ``handoff/`` at commit 95aa1f4, each under
+a line that names its generator. The layout, netlist and parasitics are
+build outputs of ``make signoff``; their sizes and checksums are those of
+run 18.
+
+======================  ==============================  ============  ================================================================
+View                    Where                           Bytes         sha256
+======================  ==============================  ============  ================================================================
+dnr.lef                 ``handoff/``                    33,978        8ef2d4dae1710f634e7611ecba8e854b24ec6e0a2fe70f5614f204581fc25d99
+dnr_slow_early.lib      ``handoff/``                    134,361       67fb2e8659254108e972813e21d1b3b883be6b7c0238f00024274edc3011588b
+dnr_slow_late.lib       ``handoff/``                    134,367       0d86864a6870f1ed5a1f88c0898c711704c8b051a76a9d3d6e2a270de96264f1
+dnr_typical_early.lib   ``handoff/``                    134,228       8c38a7f8e5ba51493de6b5181f316c8731e8c0b5db8877cfb002a82b9c3c434c
+dnr_typical_late.lib    ``handoff/``                    134,227       5c8beb147dfa7d9b4b04d7b0abbac6dae4155f6f5e5fabaa976f67a70a3dc0eb
+dnr_fast_early.lib      ``handoff/``                    134,090       d5b1b3ff3c2658f9a54409d4e08add726d809effa29ccc1ba719a942dc13bf86
+dnr_fast_late.lib       ``handoff/``                    134,089       68235629bd609b727d7d0bc39ff50d2dfd2bbb2cba1dfd8f8cd364a8efc921b6
+dnr_func.sdc            ``handoff/``                    99,522        143c91e12521f958f3bc2dbc3dd475d1f3770bf0d21edba81502651a9009428f
+dnr_shift.sdc           ``handoff/``                    97,902        76157ea408c89b8abe6434909fd675ee0b398501414a343d2b72eac81c69c8e0
+final.gds               ``build/dnr/``                  195,460,614   4d93ca42d03874c0059b0471807b27e6e275711f9bd9ad98021dc463deb6cad8
+dnr.v                   ``build/dnr/views/``            17,610,730    f3955e13ecbdc561a36ff8eb20c890d380aab9ab7a8f92b61ec59ab889749d47
+dnr.spef                ``build/dnr/views/``            210,619,773   33e7df6fe6eeec70c9485e3a0826f6a2e7a6ba6035b776d2125c534b48e9c093
+======================  ==============================  ============  ================================================================
+
+The LEF is byte for byte release 1.0's, since the pins and outline are
+kept. ``doc/integration.rst`` says how a top reads the early and late
+models and gives their margins.
+
+Rebuilding
+----------
+
+``make signoff SIGNOFF_ARGS="-j 10 --release"`` in a clean clone of commit
+604f80b, with ``build/`` empty, builds the layout from the RTL and runs the
+release sign-off and the own checks in one command. That was not run for
+release 1.1: its layout rests on run 17's stages through detailed routing
+and on runs 16 and 17 having given one routed layout from the same inputs
+at the same thread counts (equal DEF and extraction; their database files
+differ by a few bytes that were not traced). So a rebuild is judged by
+sign-off's rebuilt check, and the checksums name run 18's files only.
+
+Open
+----
+
+No check failed and none is waived. Left as they are:
+
+- The stages to GDS took 13,454 s (runs 17 and 18) against the 3 h budget.
+- Detailed routing peaked at 43.48 GiB resident (run 17), 0.5 GiB under
+  the 44 GiB budget.
+- Sign-off's deck ran on 170 of the die's 850 windows, and the SRAMs and
+  the sensor are black boxes in it.
+- The SRAM paths at SS and FF, and the power, are estimates: the kit gives
+  the SRAMs a typical timing view only, the activity comes from a
+  simulation without cell delays, and the kit has no Liberty for decap.
+
 Release 1.0.1
 =============
 

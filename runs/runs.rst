@@ -37,6 +37,8 @@ Run   Commit    Stage reached        WNS       TNS        Hold    Overflow  DRC 
                 passes
 17    a12e4fd   routed, ECO, GDS,    +10.5     0          +7.4    0         1 routing  20,786  136,829
                 record run
+18    fb6ce0b   routed, ECO, GDS,    +10.5     0          +7.4    0         0          20,786  136,829
+                release sign-off
 ====  ========  ===================  ========  =========  ======  ========  =========  ======  =========
 
 Run 03's area is the placed design area (46,950 um2) less the macros. Runs 04,
@@ -73,16 +75,23 @@ area), its DRC count is that run's routing check (one short on M4 with
 VSS, made by detailed routing), and its cells are the final stage's count
 without taps, fill and decap. Its record run failed, so it is not
 released.
+Run 18 is release 1.1: run 17's stages through detailed routing, then the
+ECO, final stage, stream and views of commit fb6ce0b, which reroute the net
+that touched VSS and resize the ``scan_out[15]`` buffer for slew; its
+figures come from its record run (setup at SS, hold at FF, both modes,
+cell area), its DRC count is that run's routing and drc checks, and its
+cells are the final stage's count without taps, fill and decap.
 Records: 01-lane-count.rst, 02-coarse-start.rst, 03-default-mapping.rst,
 04-delay-mapping.rst, 05-pipelined.rst, 06-slvt-repair.rst, 07-first-full-pass.rst, 08-frozen-rtl.rst, 09-kept-names.rst,
 10-routed.rst, 11-closure.rst, 12-release.rst, 13-release.rst,
-14-release.rst, 15-release.rst, 16-layout.rst, 17-release.rst.
+14-release.rst, 15-release.rst, 16-layout.rst, 17-release.rst,
+18-release.rst.
 
-``runs/signoff.csv`` holds the main figures of run 17, as written by
-``signoff run signoff/dnr.toml --record`` on run 17's build folder; that
-run failed sign-off (``17-release.rst``), so the figures are those of an
-unreleased layout. Before it the file held run 14's figures, written after
-run 14's release sign-off, against which run 15's release sign-off passed
-its record check (17 of 17). ``runs/final.png`` is run 17's final layout as
-``flow/picture.py`` draws it from the final DEF (``make final``), and
-``runs/place.png`` the placement of run 06, drawn the same way.
+``runs/signoff.csv`` holds the main figures of run 18, as written by
+``signoff run signoff/dnr.toml --record`` on run 18's build folder, which
+passed (``18-release.rst``). Before it the file held run 17's figures,
+and before those run 14's, against which run 15's release sign-off passed
+its record check (17 of 17). ``runs/final.png`` is the final layout as
+``flow/picture.py`` draws it from the final DEF (``make final``); run 18's
+picture is byte for byte run 17's. ``runs/place.png`` is the placement of
+run 06, drawn the same way.

@@ -7,60 +7,56 @@ up to 512 pixels. It takes one pixel per cycle from the stripe-fetch DMA and
 returns YCbCr 4:2:2 to the tone mapper. The block is built flat in ASAP7 at
 1.188 GHz with 21 SRAM macros and a black-box thermal and voltage sensor.
 
-![Routed layout, run 17](runs/final.png)
+![Routed layout, run 18](runs/final.png)
 
-The block is **signed off**: release 1.0.1 (`doc/release.rst`) is commit
-978ffd5, whose release sign-off (`make signoff SIGNOFF_ARGS="-j 10
---release"`), run as one command in a fresh clone with an empty build folder
-(run 15), ended in SIGNOFF PASS in both modes, 31 checks passed and three
-with nothing to judge, and every own check passed. Its layout is run 14's,
-which was release 1.0: the RTL of commit 540eb54 taken from an empty build
-folder to a routed, filled and streamed layout. Release 1.0 as committed
-failed sign-off's rebuilt check from a clean checkout, because its hand-off
-SDCs came out with their derate lines in another order
-(`runs/15-release.rst`). The RTL was frozen at commit 0872902. One change
-followed it, in commit 540eb54, because sign-off's rtl check asked for it
-(`doc/plan.rst`, Outline).
-
-The main branch after release 1.0.1 holds the flow of release 1.1: a hold
-margin for a flat chip timing, early and late timing models that carry the
-derates, spare-cell groups and decap. Run 17 built release 1.1's layout
-with it from an empty build folder (`runs/17-release.rst`). Its record run
-failed two checks, lvs (one short between VSS and `net12651`) and
-electrical (slew 352.8 ps against 320 ps at the `scan_out[15]` output
-buffer), and two project faults failed, so it is not released, its views are not committed, and
-`handoff/` still holds run 14's layout as the 1.1 writers give it (see
-Status).
+The block is **signed off**: release 1.1 (`doc/release.rst`) is commit
+604f80b and run 18 (`runs/18-release.rst`), whose release sign-off (`make
+signoff SIGNOFF_ARGS="-j 10 --release"`) ended in SIGNOFF PASS in both
+modes with every own check passing and the pending list empty. Release 1.1
+keeps the RTL of commit 540eb54, the pins and the outline of release 1.0,
+and adds a hold margin for a flat chip timing, early and late timing models
+that carry the derates, spare-cell groups and decap. Its layout is run 17's
+through detailed routing, which began from an empty build folder, taken on
+by the ECO of commit fb6ce0b. Release 1.0.1 (commit 978ffd5, run 15) stays
+as it was; its layout is run 14's. The RTL was frozen at commit 0872902.
+One change followed it, in commit 540eb54, because sign-off's rtl check
+asked for it (`doc/plan.rst`, Outline).
 
 ## Targets and results
 
 Figures name the run (records in `runs/`) and the commit they came from.
-Run 14's sign-off is `make signoff SIGNOFF_ARGS="-j 10 --release"` on the
-layout of the flow at commit 93718fb (`runs/14-release.rst`). Run 15 built
-the same layout again from commit 978ffd5 and its release sign-off gave the
-same figures (`runs/15-release.rst`).
+Run 18's figures come from its release sign-off (`make signoff
+SIGNOFF_ARGS="-j 10 --release"` at commit 604f80b), equal to those of its
+record run, and from the final stage and the own checks of the same run.
+Release 1.0's figures (run 14) are in `runs/14-release.rst`.
 
 | Target | Required | Result | Source |
 |---|---|---|---|
-| Pixel clock | 841.7 ps at SS, 5% OCV, 25 ps uncertainty | SS setup worst +14.36 ps (func), +265.7 ps (shift); met on the routed database before the ECO | run 14, sign-off |
-| Hold | at SS and FF, 10 ps uncertainty | FF hold worst +0.61 ps in both modes; +16.9 ps at SS | run 14, sign-off |
-| Throughput | at least 1,060 Mpixel/s | 1,111.0 Mpixel/s with two lanes | run 14, sign-off goals |
-| Bench | every run passes | 15 of 15 runs on RTL; 22 of 22 gate-level items on both netlists | run 14, sign-off bench and gatesim |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | run 14, sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 17 of 20 (85%) | run 14, sign-off mutants |
-| Cells | about 50,000 planned | 125,690 synthesized; 133,253 routed without taps (10,905 taps, 5,409 hold buffers, 2,068 clock buffers); planned size corrected | run 14, sign-off and final stage |
-| Outline | 1.4:1 at 52% starting utilization | die 337.23 x 241.92 um (81,582.7 um2), core 79,099.4 um2, 51.94% at the start, 56.22% final | run 14, sign-off |
-| Sensor | centre at 38% / 58%, 6 um keep-out, no M1 to M5 over it | placed as required; no instance within 6 um, no signal net on M1 to M5 over it | run 14, `check-layout` |
-| SLVT share | at most 25% of cells | 938 of 144,158 (0.65%) | run 14, `check-layout` |
-| Layers | signals on M1 to M7 | none above M7 | run 14, sign-off routing |
-| Routing | no DRC marker | 0 violations, 0 opens, 0 shorts | run 14, sign-off routing |
-| DRC | the kit's deck clean | no judged marker in 170 of 850 windows | run 14, sign-off drc |
-| Static IR | 2.5% per rail, 1% at the sensor's pins | VDD 1.71% (11.94 mV), VSS 1.08% (7.55 mV); sensor pins 0.158% VDD, 0.301% VSS | run 14, sign-off ir and `check-sensor-ir` |
-| Sensor interface | positive slack at every corner | worst 1.315 ns (reading setup at SS); hold at FF at least 4.71 ns | run 14, `check-sensor-timing` |
-| Clocks | pix_clk port skew at most 42.1 ps, clock-pin slew at most 60 ps | 30.4 ps at SS, 33.3 ps at TT | run 14, sign-off clocks |
-| Power | reported | 181.0 mW on the workload at TT (91.3 mW in the macros) | run 14, sign-off power |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`: 31 passed; frozen, antenna and levels not applicable | runs 14 and 15, release sign-off |
-| Running time | reported | 14,248 s of `make signoff SIGNOFF_ARGS="-j 10 --release"` as one command from a fresh clone with an empty build folder: 9,014 s through the views, 4,375 s for the release sign-off, 859 s for the own checks (run 14: about 13,890 s in three calls) | run 15 |
+| Pixel clock | 841.7 ps at SS, 5% OCV, 25 ps uncertainty | SS setup worst +10.54 ps (func), +259.9 ps (shift) | run 18, sign-off |
+| Hold | at SS and FF, 10 ps uncertainty; release 1.1's goal at least +6 ps at FF | FF hold worst +7.37 ps in both modes (`u_band.tap_below[0]`); +20.2 ps at SS (run 14: +0.61 ps at FF) | run 18, sign-off slack and goals |
+| Throughput | at least 1,060 Mpixel/s | 1,111.0 Mpixel/s with two lanes | run 18, sign-off goals |
+| Bench | every run passes | 15 of 15 runs on RTL; 22 of 22 gate-level items on both netlists | run 18, sign-off bench and gatesim |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | run 18, sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 17 of 20 (85%) | run 18, sign-off mutants |
+| Cells | about 50,000 planned | 125,690 synthesized; 136,829 routed without taps, fill and decap (7,690 hold buffers with the ECO's 3 delay cells, 2,094 clock buffers, 1,280 spare-group cells); 10,905 taps, 85,754 decap cells; planned size corrected | run 18, sign-off and final stage |
+| Outline | 1.4:1 at 52% starting utilization | die 337.23 x 241.92 um (81,582.7 um2), core 79,099.4 um2, 51.94% at the start, 56.71% final | run 18, sign-off and `check-layout` |
+| Hold buffers | counted | 7,690, 2,281 more than release 1.0's 5,409 | run 18, final stage |
+| Spare cells | about 1% of the cells on a 30 um grid | 80 groups: 1,120 LVT cells and 160 tie cells, flops clocked by the tree and off the chains | run 18, `check-spares` |
+| Decap | inserted before detailed routing, 5% of every 20 um square free | 85,754 cells, 22,761 um2, 377.8 pF at TT; the kit has no Liberty for decap, so sign-off's power leaves out their leakage | run 18, final stage and `check-gaps` |
+| Timing models | an early and a late model per corner, at most 1 ps kinder and 10 ps more pessimistic than flat timing with the derates | 388 arcs a model at SS, TT and FF; worst kindness +0.002 ps, worst pessimism +0.002 ps | run 18, `check-views` |
+| Sensor | centre at 38% / 58%, 6 um keep-out, no M1 to M5 over it | placed as required; no instance within 6 um, no signal net on M1 to M5 over it | run 18, `check-layout` |
+| SLVT share | at most 25% of cells | 958 of 146,454 (0.65%) | run 18, `check-layout` |
+| Layers | signals on M1 to M7 | none above M7 | run 18, sign-off routing |
+| Routing | no DRC marker | 0 violations, 0 opens, 0 shorts | run 18, sign-off routing |
+| DRC | the kit's deck clean | no judged marker in 170 of 850 windows | run 18, sign-off drc |
+| Static IR | 2.5% per rail, 1% at the sensor's pins | VDD 1.71% (11.96 mV), VSS 1.08% (7.55 mV); sensor pins 0.159% VDD, 0.302% VSS | run 18, sign-off ir and `check-sensor-ir` |
+| Sensor interface | positive slack at every corner | worst 1.312 ns (reading setup at SS); hold at least 4.71 ns | run 18, `check-sensor-timing` |
+| Clocks | pix_clk port skew at most 42.1 ps, clock-pin slew at most 60 ps | 38.4 ps at SS, 27.0 ps at TT; clock-pin slew 33.8 ps at TT | run 18, sign-off clocks |
+| Power | reported | 181.8 mW on the workload at TT (91.3 mW in the macros) | run 18, sign-off power |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` in both modes: 31 passed (faults 16 of 16, rebuilt 9 of 9, record 17 of 17); frozen, antenna and levels not applicable; every own check passed | run 18, release sign-off |
+| Detailed-route memory | under 44 GB resident | router peak 44,975 MB by its own figure, 43.48 GiB resident sampled every 30 s | run 17's detailed routing, kept in run 18 |
+| Running time to GDS | under 3 h at the pinned thread counts | 13,454 s: missed (global routing 3,734 s, detailed routing 3,703 s, ECO with its fix pass 2,922 s) | runs 17 and 18 |
+| Sign-off time | reported | record run 2,043 s; `make signoff SIGNOFF_ARGS="-j 10 --release"` 3,340 s with nothing to rebuild (views repeat, release sign-off, own checks) | run 18 |
 
 ## Status
 
@@ -70,72 +66,66 @@ self-checking bench, the sensor's views, constraints for both modes, and the
 flow from synthesis to GDS: scan stitching by location with chains that end
 on flops the resets set, clock trees with the clock gates and SRAMs on the
 register tree, a power grid that passes the deck and the drop limits,
-routing on M2 to M7, an ECO stage that swaps cells to SLVT, repairs setup
-and hold with new wires on the routed database while it holds every other
-wire, checks and repairs what it routed and repairs again from its own
-extraction, fill and a KLayout stream.
+routing on M2 to M7, an ECO stage that swaps cells to SLVT, repairs setup,
+hold and slew and routes again the nets that touch the power grid on the
+routed database while it holds every other wire, checks and repairs what
+it routed and repairs again from its own extraction, fill and a KLayout
+stream.
 `make signoff` builds the design and the hand-off views, runs the whole
 sign-off and the project's own checks. `make views-repeat` (in `make test`)
 writes every view twice and holds them equal byte for byte.
 
-Release 1.1 is under way on the same RTL, pins and outline. Its scripts
-and checks are in the main branch. Run 17 took them from an empty build
-folder to a routed, filled and streamed layout and its views (`make
-detail-route` at commit 2846ccb, the rest at a12e4fd, whose changes the
-stages before the ECO do not read), and a record run of sign-off ran on it
-(`runs/17-release.rst`). Run 16 was the first layout of this flow
-(`runs/16-layout.rst`). Figures below name their run:
+Release 1.1 closes the hand-off review of release 1.0 on the same RTL,
+pins and outline. Run 16 was the first layout of its flow
+(`runs/16-layout.rst`); run 17 built it from an empty build folder and its
+record run failed on a short with VSS, one output slew and three faults
+(`runs/17-release.rst`); run 18 repaired those in the ECO and the own
+checks, and was released (`runs/18-release.rst`). Figures below name their
+run:
 
 | Item | State | Where |
 |---|---|---|
-| Hold margin | sign-off goal `hold_slack_ns` at least 0.006; global routing repairs hold to 12 ps, the ECO to 8.5 ps, with delay cells in front of endpoints whose paths its repair left, and a second pass while hold after extraction is under 6 ps. Run 17: routed hold +0.74 ps with 80 endpoints under 8.5 ps (run 14: -6.54 ps, 439); one ECO pass, 75 hold buffers and 3 delay cells, gave +7.37 ps at FF in both modes by the ECO's extraction (run 16's two passes: +5.87 ps) | `doc/plan.rst`, Hold margin |
-| Timing models | an early and a late model per corner with the derates; check-views fails an arc more than 1 ps kind or 10 ps pessimistic. On run 14's final database every model is within 0.002 ps (commit 4853050) | `doc/integration.rst`, Timing models |
-| Spare cells | 80 groups of 14 LVT cells and 2 ties on a 30 um grid, made after global placement, flops clocked by the tree and off the chains; `check-spares` (tried on a copy of run 14's placement, commit 4bb018a). Runs 16 and 17 placed 1,280 spare cells | `doc/plan.rst`, Spare cells |
-| Decap | DECAPx10, x6 and x4 after global routing, 7% of every 20 um square kept for the ECO; `check-gaps`. Runs 16 and 17: 85,754 cells, 22,761 um2, 377.8 pF at TT | `doc/plan.rst`, Decap |
-| ECO markers | the four markers on `_013150_` were false markers at the edge of a tile of the router's check; the fix pass now checks each new marker again over its own box | `runs/14-release.rst`, The markers on `_013150_` |
+| Hold margin | sign-off goal `hold_slack_ns` at least 0.006; global routing repairs hold to 12 ps, the ECO to 8.5 ps, with delay cells in front of endpoints whose paths its repair left, and a second pass while hold after extraction is under 6 ps. Run 18: routed hold +0.74 ps with 80 endpoints under 8.5 ps (run 14: -6.54 ps, 439); one ECO pass, 75 hold buffers and 3 delay cells, +7.366 ps at FF in both modes by sign-off | `doc/plan.rst`, Hold margin |
+| Timing models | an early and a late model per corner with the derates; check-views fails an arc more than 1 ps kind or 10 ps pessimistic, and prints each model's worst | `doc/integration.rst`, Timing models |
+| Spare cells | 80 groups of 14 LVT cells and 2 ties on a 30 um grid, made after global placement, flops clocked by the tree and off the chains; `check-spares` | `doc/plan.rst`, Spare cells |
+| Decap | DECAPx10, x6 and x4 after global routing, 7% of every 20 um square kept for the ECO; `check-gaps`. 85,754 cells, 22,761 um2, 377.8 pF at TT | `doc/plan.rst`, Decap |
+| Routing repairs | the ECO routes again every net whose wires, vias or router patches touch the power grid (run 18: `net12651`, the short of run 17), resizes the driver of every net over its slew limit by extraction (run 18: the `scan_out[15]` BUFx2 became a BUFx3, 352.8 to 233.7 ps at SS), and stops the flow if a net still touches the grid | `doc/plan.rst`, Routing |
+| Keep-out check | `check-layout`'s keep-out test read only the fill cells from commit c55e9ef until fb6ce0b, because the cell counts reused the name of its instance list; fixed, and the `cell_in_keepout` fault now fails it | `runs/18-release.rst`, The faults |
+| ECO markers | the four markers on `_013150_` were false markers at the edge of a tile of the router's check; the fix pass checks each new marker again over its own box | `runs/14-release.rst`, The markers on `_013150_` |
 
 Open, and left as they are:
 
-- run 17's record run (`signoff run signoff/dnr.toml -j 10 --record`)
-  failed lvs and routing: one short between VSS and `net12651` on M4 at
-  (132.248, 42.648) um, a net that neither the ECO nor its fix pass
-  routed; the router's cause is not found. It
-  failed electrical too: the `scan_out[15]` output buffer sits at the
-  north edge, 234 um from its port at the south edge (as in run 14), and
-  its slew at SS is 352.8 ps against 320 ps. The release needs both
-  repaired, then its views committed, a record run, and the release
-  sign-off. The record run also failed faults: `views_order`, because a
-  direct `signoff run` does not write the copies that `make views-repeat`
-  writes; `slvt_share`, whose build stopped on a dont_touch spare cell
-  (it now leaves those cells alone and passed a faults-only run on run
-  17); and `cell_in_keepout`, whose moved cell check-layout did not find
-  in the keep-out, for a cause not found. The goal on hold passed there (+7.367 ps), so its row left
-  `signoff/pending`, which now lists routing, lvs, electrical and faults
-  with these figures (`runs/17-release.rst`, Record run);
-- the router's short with VSS was in the routed database before the ECO,
-  where detailed routing reported no marker; nothing in the flow checks
-  for markers outside the nets that the ECO routes;
-- the stages to GDS took 14,227 s in run 17 against the 3 h budget:
-  global routing 3,734 s, detailed routing 3,703 s, the ECO 3,647 s in one
-  pass (run 16: 8,098 s in two) (`runs/17-release.rst`, Time);
-- the ECO's repair still judges a net that it rebuilds with unchanged pins
-  from its global route; the ECO judges the endpoints behind such nets by
-  their extraction instead and puts a delay cell in front of them (run 17:
-  3 cells);
+- the stages to GDS took 13,454 s (runs 17 and 18) against the 3 h budget:
+  global routing 3,734 s, detailed routing 3,703 s, the ECO with its fix
+  pass 2,922 s; global routing's hold repair, the fix pass's window checks
+  (527 s and 579 s in run 18) and detailed routing are the largest parts;
+- release 1.1's layout is run 17's through detailed routing, from an empty
+  build folder at commits 2846ccb and a12e4fd, and run 18's ECO onwards at
+  commit fb6ce0b; one build of commit 604f80b from an empty folder was not
+  run. Runs 16 and 17 gave one routed layout from the same inputs (equal
+  DEF and extraction), though their database files differ by a few bytes
+  that were not traced, and run 12's tree stage once mirrored one cell
+  otherwise, for a cause not found;
 - detailed routing's memory with decap: the router peaked at 44,975 MB by
   its own figure and 43.48 GiB resident sampled (run 17), 0.5 GiB under the
-  44 GiB budget. Decap adds about 1.2 GB at the same point of the first
-  iteration; fewer threads and other allocators change little, and the
-  cause of the router's growth from 3.4 GB to about 40 GB in that
-  iteration was not found;
+  44 GiB budget; the cause of the router's growth from 3.4 GB to about
+  40 GB in its first iteration was not found;
+- the ECO's scan for contact with the power grid finds overlapping or
+  touching shapes only, and shorts between two signal nets outside the
+  nets that the ECO routes are not looked for in the flow; sign-off's
+  routing check judges both;
+- while the ECO routes, the nets that it holds are drawn without their
+  router patches; the fix pass's checks, which read them, repaired two M2
+  shorts in run 18;
+- the ECO's repair still judges a net that it rebuilds with unchanged pins
+  from its global route; the ECO judges the endpoints behind such nets by
+  their extraction and puts a delay cell in front of them (run 18: 3
+  cells), and its branch that takes such a cell back on a setup miss has
+  never run;
 - the confirmation of the fix pass's markers was run by hand on copies of
   run 14's ECO database, with a wire cut as the bad input; no `[[fault]]`
   covers it, since the pass repairs a real marker rather than failing;
-- run 12's tree stage mirrored one cell otherwise with the same inputs, and
-  the cause was not found. Runs 13, 14 and 15 gave one layout, and runs 16
-  and 17 gave one routed layout (equal DEF and extraction), though their
-  database files differ by a few bytes that were not traced;
-- sign-off's deck samples 170 of the die's 850 windows;
+- sign-off's deck ran on 170 of the die's 850 windows (run 18's record run);
 - the block is about 2.7 times the planned 50,000 cells.
 
 ## Using the repository
