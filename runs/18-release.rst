@@ -172,7 +172,15 @@ Not checked, and left
   repeatability shown by runs 16 and 17.
 - The stages to GDS took 13,454 s against the 3 h budget, so that budget
   is still missed; global routing (3,734 s) and detailed routing (3,703 s)
-  are the largest parts.
+  are the largest parts. After the release, the global-routing script
+  with a time mark after each command ran on run 18's tree database at 8
+  threads, alone but for a CI run at four: 2,547 s in all, of which pin
+  access 280 s, the first global route 19 s, repair_design and its
+  incremental route 197 s, and the repair of both modes (``repair_modes 5
+  12 20``: setup over 781 endpoints with 302 buffers, hold over 2,571
+  functional endpoints with 3 buffers, one shift-mode hold buffer and a
+  last setup round) 1,900 s. How that 1,900 s divides between the setup
+  and the hold repairs was not measured.
 - The power-grid scan looks for shapes that overlap or touch only; a
   signal shape closer to the grid than the layer's spacing is left to the
   router and to sign-off's routing check. Shorts between two signal nets

@@ -97,8 +97,11 @@ Open, and left as they are:
 
 - the stages to GDS took 13,454 s (runs 17 and 18) against the 3 h budget:
   global routing 3,734 s, detailed routing 3,703 s, the ECO with its fix
-  pass 2,922 s; global routing's hold repair, the fix pass's window checks
-  (527 s and 579 s in run 18) and detailed routing are the largest parts;
+  pass 2,922 s. A timed replay of global routing on run 18's tree database
+  (8 threads) spent 1,900 s of its 2,547 s in the repair of both modes,
+  which added 302 setup buffers and 4 hold buffers (`runs/18-release.rst`,
+  Not checked, and left); the fix pass's window checks (527 s and 579 s in
+  run 18) and detailed routing are the other large parts;
 - release 1.1's layout is run 17's through detailed routing, from an empty
   build folder at commits 2846ccb and a12e4fd, and run 18's ECO onwards at
   commit fb6ce0b; one build of commit 604f80b from an empty folder was not
