@@ -205,6 +205,8 @@ if {$repair || [llength $slew_rows] || [llength $contact_nets]} {
   # BUFx2 read 352.8 ps, a BUFx3 233.7 ps and a BUFx4 172.3 ps.
   set slew_report [open $build/reports/eco_slew.txt w]
   set slew_done [dict create]
+  set slew_resized 0
+  set slew_left 0
   foreach row $slew_rows {
     lassign $row pin_name limit slew
     set pin [get_pins -quiet $pin_name]
@@ -225,6 +227,7 @@ if {$repair || [llength $slew_rows] || [llength $contact_nets]} {
     }
     if {$driver eq ""} {
       puts $slew_report [format "left %s %.1f ps (at most %.1f): no driving cell" $pin_name $slew $limit]
+      incr slew_left
       continue
     }
     set inst [$driver instance]
@@ -260,13 +263,19 @@ if {$repair || [llength $slew_rows] || [llength $contact_nets]} {
     }
     if {$chosen eq ""} {
       puts $slew_report [format "left %s %.1f ps (at most %.1f): %s has no larger equivalent" $pin_name $slew $limit $cell_name]
+      incr slew_left
+    } elseif {$chosen_slew > $limit} {
+      puts $slew_report [format "left %s %.1f ps (at most %.1f): the largest equivalent, %s, gives %.1f ps" \
+        $pin_name $slew $limit [get_name $chosen] $chosen_slew]
+      incr slew_left
     } else {
       puts $slew_report [format "resized %s %s %s, %s %.1f ps to %.1f ps (at most %.1f)" \
         $inst_name $cell_name [get_name $chosen] $pin_name $slew $chosen_slew $limit]
+      incr slew_resized
     }
   }
   close $slew_report
-  puts "eco: [dict size $slew_done] drivers resized for slew (reports/eco_slew.txt)"
+  puts "eco: $slew_resized drivers resized for slew, $slew_left pins left over their limit (reports/eco_slew.txt)"
 
   # HOLD ENDPOINTS BY EXTRACTION
   # Each endpoint below the hold margin at FF, in each mode, with its slack

@@ -181,6 +181,8 @@ Not checked, and left
   functional endpoints with 3 buffers, one shift-mode hold buffer and a
   last setup round) 1,900 s. How that 1,900 s divides between the setup
   and the hold repairs was not measured.
+- The ``scan_out[15]`` output buffer stays where placement put it, 234 um
+  from its port; the resize repairs the slew, not the placement.
 - The power-grid scan looks for shapes that overlap or touch only; a
   signal shape closer to the grid than the layer's spacing is left to the
   router and to sign-off's routing check. Shorts between two signal nets

@@ -113,6 +113,16 @@ Open, and left as they are:
   its own figure and 43.48 GiB resident sampled (run 17), 0.5 GiB under the
   44 GiB budget; the cause of the router's growth from 3.4 GB to about
   40 GB in its first iteration was not found;
+- the `scan_out[15]` output buffer still sits at the north edge, 234 um
+  from its port at the south edge; the ECO's resize repairs its slew
+  (run 18), but the placement that put it there was not changed, and
+  other output buffers are placed the same way;
+- after the release, the ECO's slew report was changed to list a pin as
+  left when even the largest equivalent cell stays over its limit
+  (commit after 4a111e0); a replay of that part on run 17's routed
+  database gave run 18's choice (BUFx3, 233.7 ps) and, against a 10 ps
+  limit as the bad input, listed the pin as left. No layout was built
+  with it;
 - the ECO's scan for contact with the power grid finds overlapping or
   touching shapes only, and shorts between two signal nets outside the
   nets that the ECO routes are not looked for in the flow; sign-off's
