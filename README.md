@@ -119,7 +119,7 @@ Open, and left as they are:
   other output buffers are placed the same way;
 - after the release, the ECO's slew report was changed to list a pin as
   left when even the largest equivalent cell stays over its limit
-  (commit after 4a111e0); a replay of that part on run 17's routed
+  (commit efb3520); a replay of that part on run 17's routed
   database gave run 18's choice (BUFx3, 233.7 ps) and, against a 10 ps
   limit as the bad input, listed the pin as left. No layout was built
   with it;
