@@ -50,12 +50,14 @@ module dnr_output (
   logic [8:0]  width1;       // W1
   logic        short_end;    // W = 4n+2, the last word holds two pixels
   logic [15:0] height_last;  // H - 1
+  logic        last_known;   // height_known, one cycle late like height_last
 
   always_ff @(posedge clk) begin
     words_last  <= 7'((width - 10'd2) >> 2);
     width1      <= width[9:1];
     short_end   <= width[1];
     height_last <= height - 16'd1;
+    last_known  <= height_known;
   end
 
   // FETCH ROW PARAMETERS
@@ -83,7 +85,7 @@ module dnr_output (
   assign fetch_odd = fetch_row[0];
 
   always_ff @(posedge clk) begin
-    fetch_bottom   <= fetch_odd && height_known && (fetch_row == height_last);
+    fetch_bottom   <= fetch_odd && last_known && (fetch_row == height_last);
     fetch_finished <= height_known && (fetch_row == height);
     need_band      <= fetch_row + (!fetch_odd ? 16'd2 : (fetch_bottom ? 16'd1 : 16'd3));
     need_level1    <= fetch_row[15:1] + {14'd0, fetch_odd && !fetch_bottom};
@@ -561,7 +563,7 @@ module dnr_output (
     flags_ahead    <= {pixel_group == words_last,
                        (pixel_group != words_last) && (pixel_group + 7'd1 == words_last),
                        (pixel_group != words_last) && (pixel_group + 7'd2 == words_last)};
-    pixel_last_row <= height_known && (pixel_row == height_last);
+    pixel_last_row <= last_known && (pixel_row == height_last);
   end
 
   assign phase_last = group_ending;
