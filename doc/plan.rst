@@ -21,8 +21,13 @@ One pixel per cycle is 1.188 Gpixel/s. 8K30 needs 1.06 Gpixel/s after stripe
 overlap, so stalls may take at most 10.7% of the cycles of a stripe. The block
 spends 16 cycles after each line with ``in_ready`` low (the row flush, see
 `Row tokens`_), which is 3.0% of a 512-pixel line and leaves 1.152 Gpixel/s.
-The line-latency budget below keeps the band delay from adding more stalls at
-full rate.
+
+At ``W = 512``, at full rate with ``out_ready`` high, every row takes 528
+cycles up to row 12. With two lanes, every odd row from row 13 on then waits
+57 cycles for room before its first pixel, so the mean row period is 556.5
+cycles. An 8K stripe (512 x 4,320, from ``in_sof`` to idle) then runs at
+about 1,090 Mpixel/s. With three lanes every row takes 528 cycles (about
+1,149 Mpixel/s). Both lane counts meet the 8K30 rate.
 
 Algorithm
 =========
@@ -322,17 +327,21 @@ Line latency
 ============
 
 Times are in input row-token times (528 cycles at full rate) from the start
-of input row ``y``.
+of input row ``y``. The output row is measured at ``W = 512``, at full rate
+with ``out_ready`` high.
 
-============================================  ==============  ==============
-Event                                         2 lanes         3 lanes
-============================================  ==============  ==============
-G1 row k complete                             2k+1 (end)      same
-Coarse lanes finish coefficient row j         2j+5 to 2j+6.9  2j+5 to 2j+6.3
-Q1 row j complete (needs coefficient j+2)     2j+10.9         2j+10.3
-Output row y (odd rows need Q1 row (y+1)/2)   y+11.9          y+11.3
-Band delay rows held for row y                7.9             7.3
-============================================  ==============  ==============
+============================================  ================  ==============
+Event                                         2 lanes           3 lanes
+============================================  ================  ==============
+G1 row k complete                             2k+1 (end)        same
+Coarse lanes finish coefficient row j         2j+5 to 2j+6.9    2j+5 to 2j+6.3
+Q1 row j complete (needs coefficient j+2)     2j+10.9           2j+10.3
+Output row y complete (its last pixel taken)  y+12.1 to y+12.7  y+11.5
+Band delay rows held for row y                8.1 to 8.7        7.5
+============================================  ================  ==============
+
+With two lanes the output row takes 12.1 row times at row 1 and rises to
+12.7 by row 11, after which the odd-row waits (see `Throughput`_) hold it.
 
 The band delay holds eight rows. The input unit starts input row ``t`` only
 when the band delay can take Q0 row ``t-4`` and, for odd ``t``, the level-1
