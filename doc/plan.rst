@@ -478,10 +478,12 @@ Index  Name            Access  Reset    Fields
 0x03   EPS0_C          RW      0x0100   eps of level-0 chroma
 0x04   EPS1_Y          RW      0x0100   eps of level-1 luma
 0x05   EPS1_C          RW      0x0100   eps of level-1 chroma
-0x06   STATUS          R       0x0002   bit 0 stripe in progress, bit 1 configuration
-                                        transfer pending (see the interface
-                                        specification)
-0x07   STRIPES         R       0x0000   stripes completed since the pixel reset, wraps
+0x06   STATUS          R       0x0002   bit 0 stripe in progress (one from the in_sof
+                                        transfer to the out_eof transfer), bit 1
+                                        configuration transfer pending (see the
+                                        interface specification)
+0x07   STRIPES         R       0x0000   stripes completed since the pixel reset,
+                                        counted at each out_eof transfer, wraps
 0x08   DROPPED         R       0x0000   pixels discarded while waiting for in_sof,
                                         saturates at 0xFFFF
 0x09   SENSOR_CTRL     RW      0x0000   drives the sensor's ctrl[15:0]
