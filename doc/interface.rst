@@ -4,8 +4,10 @@ Hercynite-DNR interfaces
 
 This note gives what is seen at the ports and registers of the block, in
 enough detail to verify it. The algorithm, memories and timing are in the
-block specification. A transfer on a valid/ready interface takes place at a
-rising edge of ``pix_clk`` where both signals are high.
+block specification. ``pix_clk`` runs at 841.7 ps and ``ring_clk`` at 10 ns,
+asynchronous. The minimum reset lengths and the ring-cycle bounds of this
+note hold at these rates only. A transfer on a valid/ready interface takes
+place at a rising edge of ``pix_clk`` where both signals are high.
 
 Pixel input
 ===========
@@ -52,6 +54,8 @@ Within a stripe ``in_ready`` is:
   ``in_ready`` is then low for at least the next 15 cycles;
 - low after the last row until the last output pixel of the stripe has been
   taken (five drain rows, then the tail of the output).
+
+``in_valid`` and the pixel need not be held while ``in_ready`` is low.
 
 The block is idle again, with ``in_ready`` high, within 8 cycles after the
 ``out_eof`` transfer.
@@ -125,7 +129,9 @@ write. The pixel side uses a copy of them, which crosses by handshake
   copy.
 - STATUS bit 1 reads as one in every read that follows such a start, until
   the pixel side has committed a copy holding the registers' current
-  values. It then reads as zero. It reads as zero at no other time.
+  values. It then reads as zero. It reads as zero at no other time. During
+  a pixel reset it reads as one from at most three ring cycles after the
+  synchronized reset asserts.
 - A stripe uses the copy committed before the cycle in which its ``in_sof``
   is taken. A copy committed in that same cycle, or later, applies from the
   next stripe.
@@ -160,7 +166,10 @@ domain's synchronized reset asserts at the second rising edge of its clock
 after the pin falls, and releases at the second rising edge after the pin
 rises. From that first edge on, the domain's outputs (``in_ready`` and
 ``out_valid`` for the pixel side, ``ring_out_valid`` for the ring) are low,
-and no transfer takes place, until the reset has been released. The minimum
+and no transfer takes place, until the reset has been released. A ring frame
+taken at the release edge itself is dropped. A transfer at the edge where
+the synchronized reset asserts still takes place. An input pixel taken then
+is lost with the stripe, and a ring frame taken then is dropped. The minimum
 low times of the pins are 40 ``pix_clk`` cycles for ``pix_rst_n`` and 4
 ``ring_clk`` cycles for ``ring_rst_n``.
 
