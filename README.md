@@ -32,7 +32,7 @@ Release 1.0's figures (run 14) are in `runs/14-release.rst`.
 
 | Target | Required | Result | Source |
 |---|---|---|---|
-| Pixel clock | 841.7 ps at SS, 5% OCV, 25 ps uncertainty | SS setup worst +10.54 ps (func), +259.9 ps (shift) | run 18, sign-off |
+| Pixel clock | 841.7 ps at SS, 5% OCV, 25 ps uncertainty | SS setup worst +10.54 ps (func), +259.9 ps (shift), with the SRAM read paths timed from the kit's typical view and its 10% derate | run 18, sign-off |
 | Hold | at SS and FF, 10 ps uncertainty; release 1.1's goal at least +6 ps at FF | FF hold worst +7.37 ps in both modes (`u_band.tap_below[0]`); +20.2 ps at SS (run 14: +0.61 ps at FF) | run 18, sign-off slack and goals |
 | Throughput | at least 1,060 Mpixel/s | 1,111.0 Mpixel/s with two lanes | run 18, sign-off goals |
 | Bench | every run passes | 15 of 15 runs on RTL; 22 of 22 gate-level items on both netlists | run 18, sign-off bench and gatesim |
@@ -49,10 +49,10 @@ Release 1.0's figures (run 14) are in `runs/14-release.rst`.
 | Layers | signals on M1 to M7 | none above M7 | run 18, sign-off routing |
 | Routing | no DRC marker | 0 violations, 0 opens, 0 shorts | run 18, sign-off routing |
 | DRC | the kit's deck clean | no judged marker in 170 of 850 windows | run 18, sign-off drc |
-| Static IR | 2.5% per rail, 1% at the sensor's pins | VDD 1.71% (11.96 mV), VSS 1.08% (7.55 mV); sensor pins 0.159% VDD, 0.302% VSS | run 18, sign-off ir and `check-sensor-ir` |
+| Static IR | 2.5% per rail, 1% at the sensor's pins | VDD 1.71% (11.96 mV), VSS 1.08% (7.55 mV); sensor pins 0.159% VDD, 0.302% VSS. These are estimates, because the SRAM load rests on the kit's typical-only views (one fixed energy a cycle) and the specification's stated SRAM power | run 18, sign-off ir and `check-sensor-ir` |
 | Sensor interface | positive slack at every corner | worst 1.312 ns (reading setup at SS); hold at least 4.71 ns | run 18, `check-sensor-timing` |
 | Clocks | pix_clk port skew at most 42.1 ps, clock-pin slew at most 60 ps | 38.4 ps at SS, 27.0 ps at TT; clock-pin slew 33.8 ps at TT | run 18, sign-off clocks |
-| Power | reported | 181.8 mW on the workload at TT (91.3 mW in the macros) | run 18, sign-off power |
+| Power | reported | 181.8 mW on the workload at TT (91.3 mW in the macros), an estimate for the same reason as the static IR | run 18, sign-off power |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` in both modes: 31 passed (faults 16 of 16, rebuilt 9 of 9, record 17 of 17); frozen, antenna and levels not applicable; every own check passed | run 18, release sign-off |
 | Detailed-route memory | under 44 GB resident | router peak 44,975 MB by its own figure, 43.48 GiB resident sampled every 30 s | run 17's detailed routing, kept in run 18 |
 | Running time to GDS | under 3 h at the pinned thread counts | 13,454 s: missed (global routing 3,734 s, detailed routing 3,703 s, ECO with its fix pass 2,922 s) | runs 17 and 18 |
