@@ -72,7 +72,8 @@
       "+test=reset_ring +seed=7",
       "+test=reset_min +seed=8",
       "+test=reset_async +seed=9",
-      "+test=stripe_end +seed=10"
+      "+test=stripe_end +seed=10",
+      "+test=heights +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

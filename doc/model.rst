@@ -88,6 +88,10 @@ odd            34 x 17   0        0x0100 each                     Odd W1 and odd
 ramp           96 x 16   0        0x0100 each                     Horizontal ramps in every channel, which
                                                                   show a level-1 phase error (R1)
 pass           128 x 18  3        0x0100 each                     Both levels in bypass, output equals input
+pass_short     64 x 20   3        0x0100 each                     Both levels in bypass, the first stripe of
+                                                                  each pair in the heights run
+pass_tall      64 x 33   3        0x0100 each                     Both levels in bypass. The heights run
+                                                                  sends its first 28 to 33 rows as stripes
 bypass0        64 x 16   1        0x0100 each                     Level 0 in bypass
 bypass1        64 x 16   2        0x0100 each                     Level 1 in bypass
 noise          64 x 16   0        0x0100 each                     Guide 300, Y 400 with 500 at row 8,

@@ -164,6 +164,12 @@ Run                              What it checks                                 
                                  and STRIPES read while they change, pixels waiting
                                  through the drain, and DROPPED saturating at
                                  0xFFFF.
+``+test=heights +seed=11``       pass_short (64 x 20) and then the first 28, 29, 30,  Stripe geometry, Pixel output
+                                 31, 32 and 33 rows of pass_tall, in turn, back to
+                                 back at full rate with ``out_ready`` high. Each
+                                 stripe's output must equal its input. The output
+                                 unit must use the height of the stripe that it
+                                 fetches from its first row on.
 ===============================  ===================================================  =================================
 
 Running the bench

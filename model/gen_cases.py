@@ -152,6 +152,8 @@ def case_list():
         ("odd", camera_image(np.random.default_rng(4), 17, 34), 0, DEFAULT_EPS),
         ("ramp", ramp_image(16, 96), 0, DEFAULT_EPS),
         ("pass", camera_image(np.random.default_rng(6), 18, 128), 3, DEFAULT_EPS),
+        ("pass_short", camera_image(np.random.default_rng(16), 20, 64), 3, DEFAULT_EPS),
+        ("pass_tall", camera_image(np.random.default_rng(17), 33, 64), 3, DEFAULT_EPS),
         ("bypass0", camera_image(np.random.default_rng(7), 16, 64), 1, DEFAULT_EPS),
         ("bypass1", camera_image(np.random.default_rng(8), 16, 64), 2, DEFAULT_EPS),
         ("noise", noise_image(16, 64), 0, DEFAULT_EPS),

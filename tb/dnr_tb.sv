@@ -265,6 +265,32 @@ module dnr_tb;
     return index;
   endfunction
 
+  // The first rows of a pass-through case, whose output equals its input at any height, so the
+  // expected rows of the whole case still hold.
+  function automatic int case_rows(int index, int rows);
+    string name;
+    int derived;
+    name = $sformatf("%s:%0d", case_name[index], rows);
+    for (int known = 0; known < cases_loaded; known++)
+      if (case_name[known] == name)
+        return known;
+    if (case_control[index] != 16'h0003)
+      fail($sformatf("case %s is not a pass-through case, so it cannot be cut to %0d rows", case_name[index], rows));
+    if (rows < 16 || rows > case_height[index])
+      fail($sformatf("case %s cannot be cut to %0d rows", case_name[index], rows));
+    if (cases_loaded == MAX_CASES)
+      fail("too many cases");
+    derived = cases_loaded;
+    case_name[derived] = name;
+    case_width[derived] = case_width[index];
+    case_height[derived] = rows;
+    case_first[derived] = case_first[index];
+    case_control[derived] = case_control[index];
+    case_eps[derived] = case_eps[index];
+    cases_loaded++;
+    return derived;
+  endfunction
+
   function automatic bit case_has_defaults(int index);
     return case_control[index] == 16'h0000 && case_eps[index][0] == EPS_DEFAULT && case_eps[index][1] == EPS_DEFAULT
         && case_eps[index][2] == EPS_DEFAULT && case_eps[index][3] == EPS_DEFAULT;
@@ -1749,6 +1775,25 @@ module dnr_tb;
     check_counters();
   endtask
 
+  // Pass-through stripes back to back at full rate, 20 rows and then 28 to 33 rows. The output unit
+  // must take the height of the stripe that it fetches, not of the one before.
+  task automatic test_heights();
+    int short_case;
+    int tall_case;
+    power_up(1'b0);
+    short_case = load_case("pass_short");
+    tall_case = load_case("pass_tall");
+    if (case_control[tall_case] != case_control[short_case] || case_eps[tall_case] != case_eps[short_case])
+      fail("cases pass_short and pass_tall need the same configuration");
+    configure_case(short_case);
+    for (int rows = case_height[short_case] + 8; rows <= case_height[short_case] + 13; rows++) begin
+      send_stripe(short_case, 1'b1, 0, 0, 1'b0);
+      send_stripe(case_rows(tall_case, rows), 1'b1, 0, 0, 1'b0);
+    end
+    wait_drain();
+    check_counters();
+  endtask
+
   // Stripe end: discarded pixels, status reads while they change, stray flags, back-pressure on the
   // last pixels, and DROPPED saturating.
   task automatic test_stripe_end();
@@ -1852,6 +1897,7 @@ module dnr_tb;
       "reset_min": test_reset_min();
       "reset_async": test_reset_async();
       "stripe_end": test_stripe_end();
+      "heights": test_heights();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
