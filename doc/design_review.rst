@@ -35,7 +35,8 @@ First review
      - Two lanes at nine cycles a window give 1.056 Gpixel/s, below 1.06.
      - medium
      - The lane's 8-cycle interval includes load and unload.
-     - bench run ``workload``: 1111.0 Mpixel/s at two lanes; assertion in
+     - bench run ``workload``: 1,090.6 Mpixel/s on a whole 8K stripe at two
+       lanes (RTL at commit a6d246a); assertion in
        ``dnr_coarse_lane`` on the 8-cycle interval, seen to fail when the
        interval is cut to six
      - closed

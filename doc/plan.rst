@@ -29,6 +29,11 @@ cycles. An 8K stripe (512 x 4,320, from ``in_sof`` to idle) then runs at
 about 1,090 Mpixel/s. With three lanes every row takes 528 cycles (about
 1,149 Mpixel/s). Both lane counts meet the 8K30 rate.
 
+The target applies to a whole stripe of an 8K frame, 512 x 4,320 pixels,
+counted from the cycle in which its ``in_sof`` is taken to the first cycle
+after its ``out_eof`` transfer with ``in_ready`` high, because the next stripe
+can start only then.
+
 Algorithm
 =========
 

@@ -103,11 +103,14 @@ Runs
 ===============================  ===================================================  =================================
 Run                              What it checks                                       Specification
 ===============================  ===================================================  =================================
-``+test=workload``               The workload case at full rate with ``out_ready``    Throughput, Sign-off setup
-                                 high. Prints ``FIGURE mpix_per_s`` (input pixels
-                                 over the time from the first to the last accepted
-                                 pixel) and ``FIGURE cycles`` (``in_sof`` to
-                                 ``out_eof``). Fails below 1060 Mpixel/s.
+``+test=workload``               The workload case at full rate with ``out_ready``    Throughput, Line latency
+                                 high, extended to a whole 8K stripe (see Workload
+                                 rate below). Prints ``FIGURE row_period_cycles``,
+                                 ``stripe_cycles_8k`` and ``mpix_per_s`` for the 8K
+                                 stripe, and ``FIGURE cycles`` (``in_sof`` to
+                                 ``out_eof`` of the workload stripe). Fails below
+                                 1060 Mpixel/s, or when the row period is not
+                                 steady.
 ``+test=gaps +seed=1``,          The gaps case with random gaps on ``in_valid`` and   Pixel input, Pixel output,
 ``+test=gaps +seed=2``           ``out_ready``, then output stalls of up to 1,500     Line latency
                                  cycles that fill the band delay and stop the input.
@@ -171,6 +174,48 @@ Run                              What it checks                                 
                                  unit must use the height of the stripe that it
                                  fetches from its first row on.
 ===============================  ===================================================  =================================
+
+Workload rate
+-------------
+
+The throughput target applies to a whole 8K stripe, counted as the
+specification's Throughput section states. Such a stripe takes about 2.4
+million cycles, far too long for a run that sign-off repeats on both netlists
+and on every mutant, so the workload run measures the 512 x 40 workload stripe
+and extends it:
+
+- The bench records the edge at which the first pixel of each row is taken,
+  and the first edge after the ``out_eof`` transfer with ``in_ready`` high,
+  where the next ``in_sof`` could be taken.
+- The steady row period is the mean over the last 8 row pairs (rows 22 to 38
+  of the case). Odd and even rows wait differently, so the period is taken
+  over pairs, and each pair must lie within one cycle of twice the mean.
+  Otherwise the run fails, because the stripe has not settled.
+- The 8K stripe takes the workload stripe's cycles from ``in_sof`` to idle,
+  plus the rows that it lacks at the steady period. The case height must be
+  even, like the 8K stripe's, so that whole pairs are added.
+- ``mpix_per_s`` is W times the 8K stripe's rows over those cycles at
+  ``+period_ns``, and the run fails below 1060.
+
+Run on the RTL of commit a6d246a, the rows of the workload stripe start every
+528 cycles up to row 12. From row 13 on, each odd row waits 57 cycles more
+before its first pixel, for the output to free room in the band delay, which
+gives the steady period of 556.5 cycles.
+A separate simulation of one whole 512 x 4,320 stripe from the model, with the
+bench's pixel memories and watchdog enlarged, took 2,409,477 cycles from
+``in_sof`` to idle, the same as the extension:
+
+=========================  ======================
+Figure                     Workload run
+=========================  ======================
+``row_period_cycles``      556.5
+``stripe_cycles_8k``       2,409,477
+``mpix_per_s``             1,090.6
+``cycles``                 27,653
+=========================  ======================
+
+Sign-off's power check takes its switching activity from the whole of this
+run.
 
 Running the bench
 -----------------

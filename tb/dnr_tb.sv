@@ -84,6 +84,8 @@ module dnr_tb;
   localparam int          IDLE_LIMIT = 8;           // pixel cycles from the out_eof transfer to idle
   localparam int          CROSSING_CYCLES = 16;
   localparam real         MIN_MPIX_PER_S = 1060.0;
+  localparam int          STRIPE_ROWS_8K = 4320;
+  localparam int          STEADY_PAIRS = 8;         // row pairs that give the workload's steady row period
   localparam int          STALL_LIMIT = 40000;      // pixel cycles without any transfer
   localparam int          MAX_HEIGHT = 16383;
   localparam int          MAX_CASES = 16;
@@ -317,7 +319,6 @@ module dnr_tb;
   int          input_row = 0;
   int          input_col = 0;
   int          input_width = 0;
-  int          input_pixels = 0;
   int          row_gap_left = 0;
   longint      row_end_cycle = 0;
   bit          row_zero_grace = 1'b0;     // in_ready may be high in the cycle after the in_eol of row 0
@@ -336,11 +337,10 @@ module dnr_tb;
   bit          pixel_busy = 1'b0;
   logic [15:0] pixel_stripes = '0;
   logic [15:0] pixel_dropped = '0;
-  real         first_in_time = 0.0;
-  real         last_in_time = 0.0;
-  int          stripe_in_pixels = 0;
   longint      sof_cycle = 0;
   longint      eof_cycle = 0;
+  longint      idle_cycle = 0;            // first edge after the out_eof transfer with in_ready high
+  longint      row_start_cycle [$];       // edge of the first pixel of each row of the open stripe
   int          stripes_done = 0;
   int          pixels_checked = 0;
   int          noise_case = -1;
@@ -424,17 +424,16 @@ module dnr_tb;
       input_row = 0;
       input_col = 0;
       input_width = 0;
-      input_pixels = 0;
       input_gap_seen = 1'b0;
-      first_in_time = $realtime;
       sof_cycle = pix_cycle;
+      row_start_cycle.delete();
       committed = 1'b1;
       pixel_busy = 1'b1;
       push_status();
     end
 
-    input_pixels++;
-    last_in_time = $realtime;
+    if (input_col == 0)
+      row_start_cycle.push_back(pix_cycle);
     last_of_row = (input_row == 0) ? in_eol : (input_col == input_width - 1);
     if (input_row == 0 && in_eol)
       input_width = input_col + 1;
@@ -455,7 +454,6 @@ module dnr_tb;
         fail($sformatf("case %s ended after %0d rows", case_name[expect_case[$]], input_row + 1));
       input_open = 1'b0;
       input_done = 1'b1;
-      stripe_in_pixels = input_pixels;
     end else begin
       input_row++;
       input_col = 0;
@@ -580,9 +578,11 @@ module dnr_tb;
         if (input_done && in_ready)
           fail("in_ready is high after the last row of a stripe before out_eof was taken");
         if (committed && !input_open && !input_done) begin
-          if (in_ready)
+          if (in_ready) begin
+            if (idle_grace > 0)
+              idle_cycle = pix_cycle;
             idle_grace = 0;
-          else if (idle_grace == 0)
+          end else if (idle_grace == 0)
             fail("in_ready is low while the block is idle");
           else if (idle_grace == 1)
             fail($sformatf("in_ready is still low %0d cycles after the out_eof transfer", IDLE_LIMIT));
@@ -1349,20 +1349,48 @@ module dnr_tb;
 
   // TESTS
 
+  // The rate is that of a whole 8K stripe, from its in_sof to idle after its out_eof. A stripe of
+  // 4,320 rows is too long to simulate in every run, so the workload stripe's own cycles are
+  // extended by the rows it lacks at the period of its last row pairs, which must be steady.
   task automatic test_workload();
     int index;
+    int height;
+    int first_row;
+    longint pair_cycles;
+    real row_period;
+    real stripe_cycles;
     real mpix_per_s;
     power_up(1'b0);
     index = load_case("workload");
+    height = case_height[index];
+    if (height % 2 != STRIPE_ROWS_8K % 2 || height < 2 * STEADY_PAIRS + 2)
+      fail($sformatf("the workload case has %0d rows, which cannot stand for an 8K stripe of %0d", height, STRIPE_ROWS_8K));
     configure_case(index);
     send_stripe(index, 1'b1, 0, 0, 1'b0);
     wait_drain();
-    mpix_per_s = real'(stripe_in_pixels) / (last_in_time - first_in_time) * 1000.0;
+    check_counters();
+    if (idle_cycle <= eof_cycle)
+      fail("the workload stripe did not end in idle");
+
+    // steady row period
+    first_row = height - 2 - 2 * STEADY_PAIRS;
+    row_period = real'(row_start_cycle[height - 2] - row_start_cycle[first_row]) / real'(2 * STEADY_PAIRS);
+    for (int row = first_row; row < height - 2; row += 2) begin
+      pair_cycles = row_start_cycle[row + 2] - row_start_cycle[row];
+      if (real'(pair_cycles) > 2.0 * row_period + 1.0 || real'(pair_cycles) < 2.0 * row_period - 1.0)
+        fail($sformatf("workload rows %0d and %0d take %0d cycles against a mean of %.1f, so the row period is not steady",
+                       row, row + 1, pair_cycles, 2.0 * row_period));
+    end
+
+    stripe_cycles = real'(idle_cycle - sof_cycle) + real'(STRIPE_ROWS_8K - height) * row_period;
+    mpix_per_s = real'(case_width[index] * STRIPE_ROWS_8K) / (stripe_cycles * pix_period) * 1000.0;
+    $display("FIGURE row_period_cycles %.1f", row_period);
+    $display("FIGURE stripe_cycles_8k %.0f", stripe_cycles);
     $display("FIGURE mpix_per_s %.1f", mpix_per_s);
     $display("FIGURE cycles %0d", eof_cycle - sof_cycle);
     if (mpix_per_s < MIN_MPIX_PER_S)
-      fail($sformatf("workload input rate %.1f Mpixel/s is below %.0f", mpix_per_s, MIN_MPIX_PER_S));
-    check_counters();
+      fail($sformatf("an 8K stripe of %0d rows takes %.0f cycles, %.1f Mpixel/s, below %.0f", STRIPE_ROWS_8K, stripe_cycles,
+                     mpix_per_s, MIN_MPIX_PER_S));
   endtask
 
   task automatic test_gaps();

@@ -34,7 +34,7 @@ Release 1.0's figures (run 14) are in `runs/14-release.rst`.
 |---|---|---|---|
 | Pixel clock | 841.7 ps at SS, 5% OCV, 25 ps uncertainty | SS setup worst +10.54 ps (func), +259.9 ps (shift), with the SRAM read paths timed from the kit's typical view and its 10% derate | run 18, sign-off |
 | Hold | at SS and FF, 10 ps uncertainty; release 1.1's goal at least +6 ps at FF | FF hold worst +7.37 ps in both modes (`u_band.tap_below[0]`); +20.2 ps at SS (run 14: +0.61 ps at FF) | run 18, sign-off slack and goals |
-| Throughput | at least 1,060 Mpixel/s | 1,111.0 Mpixel/s with two lanes | run 18, sign-off goals |
+| Throughput | at least 1,060 Mpixel/s on a whole 8K stripe | 1,090.6 Mpixel/s with two lanes (steady row period 556.5 cycles) | bench run workload on RTL at commit a6d246a |
 | Bench | every run passes | 15 of 15 runs on RTL; 22 of 22 gate-level items on both netlists | run 18, sign-off bench and gatesim |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | run 18, sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 17 of 20 (85%) | run 18, sign-off mutants |
