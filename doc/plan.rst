@@ -22,17 +22,15 @@ overlap, so stalls may take at most 10.7% of the cycles of a stripe. The block
 spends 16 cycles after each line with ``in_ready`` low (the row flush, see
 `Row tokens`_), which is 3.0% of a 512-pixel line and leaves 1.152 Gpixel/s.
 
-At ``W = 512``, at full rate with ``out_ready`` high, every row takes 528
-cycles up to row 12. With two lanes, every odd row from row 13 on then waits
-57 cycles for room before its first pixel, so the mean row period is 556.5
-cycles. An 8K stripe (512 x 4,320, from ``in_sof`` to idle) then runs at
-about 1,090 Mpixel/s. With three lanes every row takes 528 cycles (about
-1,149 Mpixel/s). Both lane counts meet the 8K30 rate.
-
 The target applies to a whole stripe of an 8K frame, 512 x 4,320 pixels,
 counted from the cycle in which its ``in_sof`` is taken to the first cycle
 after its ``out_eof`` transfer with ``in_ready`` high, because the next stripe
-can start only then.
+can start only then. At full rate with ``out_ready`` high, every row takes
+528 cycles up to row 12. With two lanes, every odd row from row 13 on then
+waits 57 cycles for room before its first pixel, so the mean row period is
+556.5 cycles and an 8K stripe runs at about 1,090 Mpixel/s. With three lanes
+every row takes 528 cycles (about 1,149 Mpixel/s). Both lane counts meet the
+8K30 rate.
 
 Algorithm
 =========
@@ -613,7 +611,9 @@ cells on its own: fifteen 10x10 products and eight running sums in the
 moments, eight wide products and two 13-stage dividers in the coefficients,
 and the averaging sums and blend. Each coarse lane was 13,660 cells against
 a budget of about 4,000 (runs/01-lane-count.rst). The lane count is two,
-the smaller of the two counts that keep the workload above 1,060 Mpixel/s.
+the smaller of the two counts that keep an 8K stripe above 1,060 Mpixel/s.
+Two lanes give 1,090.6 Mpixel/s by the bench's workload run on the RTL of
+commit a6d246a.
 
 ================================  ==========  =====================
 Figure                            Value       Source

@@ -200,10 +200,7 @@ and extends it:
 Run on the RTL of commit a6d246a, the rows of the workload stripe start every
 528 cycles up to row 12. From row 13 on, each odd row waits 57 cycles more
 before its first pixel, for the output to free room in the band delay, which
-gives the steady period of 556.5 cycles.
-A separate simulation of one whole 512 x 4,320 stripe from the model, with the
-bench's pixel memories and watchdog enlarged, took 2,409,477 cycles from
-``in_sof`` to idle, the same as the extension:
+gives the steady period of 556.5 cycles:
 
 =========================  ======================
 Figure                     Workload run
