@@ -1,6 +1,8 @@
 name,figure,value
 dnr,bench_cycles,27653
-dnr,bench_mpix_per_s,1111
+dnr,bench_mpix_per_s,1090.6
+dnr,bench_row_period_cycles,556.5
+dnr,bench_stripe_cycles_8k,2.40948e+06
 dnr,cell_area_um2,20785.7
 dnr,core_area_um2,79099.4
 dnr,die_area_um2,81582.7
