@@ -10,10 +10,11 @@ specification (section Ports) and the interface specification. These notes
 give what chip integration needs beyond them.
 
 Every figure below is marked with the run that produced it. The figures
-are those of run 18's layout, which is release 1.1, where they were
-measured again; figures marked run 14 are those of release 1.0 and 1.0.1,
-whose pins, outline and power grid release 1.1 keeps (see `Status`_).
-``handoff/`` holds release 1.1's views. Release 1.0.1's views are those of
+are those of run 19's layout, which is release 1.2, where they were
+measured again, or of run 18's, which is release 1.1, where they were not;
+figures marked run 14 are those of release 1.0 and 1.0.1, whose outline,
+power grid and pins but the scan pins releases 1.1 and 1.2 keep (see
+`Status`_). ``handoff/`` holds release 1.2's views. Release 1.0.1's views are those of
 its commit (``doc/release.rst``).
 
 Outline and pins
@@ -27,7 +28,9 @@ the supply straps, which are the VDD and VSS pins (see `Power`_).
 Signal pins are 84 x 24 nm on M4 at the west and east edges and 24 x 84 nm
 on M5 at the north and south edges. The LEF gives each pin's exact place;
 the spans below are run 14's, equal to run 13's and to run 18's, whose LEF
-is byte for byte the same.
+is byte for byte the same, except the scan pins, which follow the chains'
+ends and are run 19's. Run 19 moved 28 of them along the south edge, by
+0.1 to 20.0 um, against release 1.1.
 
 =====  =====  ===========================================================  =========================
 Edge   Layer  Ports                                                        Span (um, run 14)
@@ -39,8 +42,9 @@ East   M4     out_valid, out_ready, out_data[19:0], out_sof, out_eol,      y 120
               out_eof
 North  M5     ring_clk, ring_rst_n, ring_in_valid, ring_in_data[31:0],     x 146.80 to 153.23
               ring_out_valid, ring_out_data[31:0]
-South  M5     scan_in[15:0], scan_out[15:0]                                x 21.23 to 311.05, each
-                                                                           pair at its chain's ends
+South  M5     scan_in[15:0], scan_out[15:0]                                x 21.22 to 316.32 (run
+                                                                           19), each pair at its
+                                                                           chain's ends
 South  M5     test_mode, scan_en                                           x 186.73 and 188.27
 =====  =====  ===========================================================  =========================
 
@@ -50,15 +54,22 @@ Clocks
 ``pix_clk`` runs at 1.188 GHz (841.7 ps) and ``ring_clk`` at 100 MHz, with no
 phase relation between them. In scan shift both run at 100 MHz. Each clock
 pin drives its own tree inside the block. The insertion delay is the mean
-arrival of the clock at the block's registers, from sign-off's timing in
-functional mode with 5% OCV (run 18; run 14's were within 2 ps):
+arrival of the clock at the block's registers: the mean of the clock
+arrivals that release 1.2's sign-off wrote for the 23,781 ``pix_clk`` and
+329 ``ring_clk`` flop clock pins in functional mode with 5% OCV
+(``timing/func/CORNER/sta.tsv`` of its output, run 19), with the earliest
+and latest register in brackets:
 
-==========  =========  =========  =========
-Clock       SS         TT         FF
-==========  =========  =========  =========
-pix_clk     467.1 ps   373.0 ps   319.4 ps
-ring_clk    182.4 ps   137.9 ps   112.9 ps
-==========  =========  =========  =========
+==========  ============================  ============================  ============================
+Clock       SS                            TT                            FF
+==========  ============================  ============================  ============================
+pix_clk     434.7 ps (390.0 to 490.8)     342.6 ps (302.2 to 396.0)     289.8 ps (252.1 to 341.8)
+ring_clk    173.0 ps (161.6 to 189.1)     132.6 ps (123.6 to 144.9)     110.1 ps (102.2 to 120.3)
+==========  ============================  ============================  ============================
+
+Release 1.1's table gave 467.1, 373.0 and 319.4 ps for ``pix_clk`` (run 18)
+by a reading of sign-off's timing that was not recorded, so the two
+editions do not compare.
 
 The timing models carry the earliest and the latest register of each tree,
 without derates, as the min_clock_tree_path and max_clock_tree_path arcs of
@@ -76,19 +87,20 @@ constraints.
 
 The slack left inside each budget, from sign-off's flat timing in functional
 mode with 5% OCV and the specification's uncertainty: the worst of each
-group among the slacks that the record run of run 18 wrote for every
-endpoint (``timing/func/SS/sta.tsv`` and ``timing/func/FF/sta.tsv`` of its
-output):
+group among the slacks that the release sign-off of run 19 wrote for
+every endpoint (``timing/func/SS/sta.tsv`` and ``timing/func/FF/sta.tsv``
+of its output), counting an input path by its startpoint and an output
+path by its endpoint port:
 
 ================  =================  =====  ==================  =================
 Ports             Budget (max)       Load   Setup slack at SS   Hold slack at FF
 ================  =================  =====  ==================  =================
-in_* inputs       340 ps             \      +105.2 ps           +30.3 ps
-in_ready          340 ps             5 fF   +196.0 ps           +94.2 ps
-out_ready         420 ps             \      +27.6 ps            +16.3 ps
-out_* outputs     420 ps             15 fF  +55.7 ps            +56.4 ps
-ring_in_*         4.5 ns             \      +5,004 ps           +16.7 ps
-ring_out_*        4.5 ns             10 fF  +4,846 ps           +47.2 ps
+in_* inputs       340 ps             \      +112.4 ps           +14.3 ps
+in_ready          340 ps             5 fF   +146.5 ps           +106.1 ps
+out_ready         420 ps             \      +38.3 ps            +21.6 ps
+out_* outputs     420 ps             15 fF  +47.1 ps            +58.7 ps
+ring_in_*         4.5 ns             \      +5,008 ps           +20.5 ps
+ring_out_*        4.5 ns             10 fF  +4,850 ps           +43.7 ps
 scan and test     40% of the period  10 fF  \                   \
 ================  =================  =====  ==================  =================
 
@@ -103,18 +115,19 @@ at global routing and 8.5 ps in the ECO, and sign-off's goal holds the
 worst hold slack at FF to at least 6 ps, which a flat timing of the chip
 may take up: it can time these paths 4 to 6 ps worse than the block's own
 sign-off (another derate, or clock paths shared with the chip's tree). In
-run 18 the worst hold slack inside the block at FF is +7.37 ps after the
-10 ps uncertainty, in both modes (``u_band.stage[3][12]`` to
-``u_band.tap_below[0]``; run 14: +0.61 ps). A chip timing that reads the
+run 19 the worst hold slack inside the block at FF is +6.96 ps after the
+10 ps uncertainty, in both modes (``u_coarse.u_average.part_centre[29]`` to
+``u_coarse.u_average.column_centre[29]``; run 18: +7.37 ps; run 14:
++0.61 ps). A chip timing that reads the
 block worse than that must keep its own margin. At zero external delay the
-port paths keep the hold slack in the table above, at least +16.3 ps at FF
-(run 18).
+port paths keep the hold slack in the table above, at least +14.3 ps at FF
+(run 19, ``in_sof``).
 
 The timing models carry the specification's derates, and each corner has an
 early model for hold with the earliest clock-to-output arcs (see `Timing
 models`_). A top that reads them as described there times the block's ports
 within the bounds of check-views (see `Model accuracy`_), which gives these
-figures for release 1.1's models on run 18's final database, 388 arcs a
+figures for release 1.2's models on run 19's final database, 388 arcs a
 model, in the release sign-off's own checks. Kindness is the model's slack
 minus flat slack with the derates, and pessimism is the reverse, each at the
 worst of the model's judged arcs.
@@ -122,12 +135,12 @@ worst of the model's judged arcs.
 =======  ==========  ===============================  ===============================
 Corner   Model       Worst kindness                   Worst pessimism
 =======  ==========  ===============================  ===============================
-SS       late        +0.002 ps (ring_in_data[15])     +0.002 ps (ring_in_data[20])
-SS       early       +0.002 ps (ring_in_data[15])     +0.002 ps (ring_in_data[20])
-TT       late        +0.001 ps (ring_in_data[27])     +0.002 ps (ring_in_data[9])
-TT       early       +0.001 ps (ring_in_data[27])     +0.002 ps (ring_in_data[9])
-FF       late        +0.001 ps (ring_in_data[9])      +0.002 ps (ring_in_data[19])
-FF       early       +0.001 ps (ring_in_data[9])      +0.002 ps (ring_in_data[19])
+SS       late        +0.002 ps (ring_in_data[15])     +0.002 ps (ring_in_data[22])
+SS       early       +0.002 ps (ring_in_data[15])     +0.002 ps (ring_in_data[22])
+TT       late        +0.002 ps (ring_in_data[1])      +0.002 ps (ring_in_data[21])
+TT       early       +0.002 ps (ring_in_data[1])      +0.002 ps (ring_in_data[21])
+FF       late        +0.001 ps (ring_in_data[7])      +0.001 ps (ring_in_data[14])
+FF       early       +0.001 ps (ring_in_data[7])      +0.001 ps (ring_in_data[14])
 =======  ==========  ===============================  ===============================
 
 Every one of these worst arcs is a setup arc of a ring input, whose slack
@@ -219,9 +232,9 @@ Body                            x 116.16 to 140.16 um, y 128.32 to 152.32 um,
                                 the height
 Keep-out                        x 110.16 to 146.23 um, y 122.31 to 158.49 um:
                                 no cells, no signal wires on M1 to M5
-Pin drop at TT, 0.7 V (run 18)  VDD 1.110 mV (0.16%), VSS 2.113 mV
-                                (0.30%), limit 7.0 mV (1%)
-Interface slack at SS (run 18)  ctrl setup 3.33 ns, reading setup 1.31 ns
+Pin drop at TT, 0.7 V (run 19)  VDD 1.112 mV (0.16%), VSS 2.171 mV
+                                (0.31%), limit 7.0 mV (1%)
+Interface slack at SS (run 19)  ctrl setup 3.37 ns, reading setup 1.30 ns
 ==============================  ==============================================
 
 The pin drop was computed with the bump plan below, which puts one VDD bump
@@ -250,12 +263,13 @@ Bump pad               16 um, contacting every M9 strap of its net under it,
 
 The SoC's bumps must be at these places or denser. The block's static drop
 counts from the bump points, so the drop from the bumps into the M9 straps
-adds to it, and the chip's budget must leave the block its 2.5%. On run 18
-the drop was 1.71% (11.96 mV) on VDD and 1.08% (7.55 mV) on VSS at TT (run
-14: 11.94 mV and 7.55 mV).
+adds to it, and the chip's budget must leave the block its 2.5%. On run 19
+the drop was 1.70% (11.9 mV) on VDD and 1.21% (8.46 mV) on VSS at TT (run
+18: 11.96 mV and 7.55 mV).
 
-The block draws 181.8 mW at TT on the workload (run 18; run 14: 181.0 mW),
-of which 91.3 mW is in the SRAMs and the sensor. Their figures rest on the
+The block draws 181.7 mW at TT on the workload (run 19; run 18: 181.8 mW,
+of which 91.3 mW was in the SRAMs and the sensor; that share was not read
+on run 19). Their figures rest on the
 kit's Liberty and the specification's stated power, and the activity comes
 from a simulation without cell delays, so the total is an estimate. The
 kit has no Liberty for the decap cells, so their leakage is left out.
@@ -264,11 +278,10 @@ Scan
 ====
 
 =======  ========  ==============  =============================================
-Chains   Clock     Flops (run 18)  Notes
+Chains   Clock     Flops (run 19)  Notes
 =======  ========  ==============  =============================================
-0 to 14  pix_clk   1,573 to 1,576  west to east; chain 0 holds 1,573, chains 3,
-                                   7 and 11 hold 1,574, chain 1 holds 1,576 and
-                                   the others 1,575
+0 to 14  pix_clk   1,574 to 1,575  west to east; chains 0, 3, 7 and 11 hold
+                                   1,574 and the others 1,575
 15       ring_clk  329             the 32 falling-edge flops of the sensor
                                    interface first
 =======  ========  ==============  =============================================
@@ -417,21 +430,24 @@ The resets, the clocks and the scan ports are not compared.
 Status
 ======
 
-- Run 18's layout is signed off as release 1.1 (commit 604f80b,
+- Run 19's layout is signed off as release 1.2 (commit bd6914e,
   ``doc/release.rst``). Its release sign-off (``make signoff
   SIGNOFF_ARGS="-j 10 --release"``) ended in SIGNOFF PASS in both modes:
   31 checks passed, routing, drc, ir, slack, goals, faults, rebuilt and
   record among them, and the pending list was empty. No port path and no
-  sensor path misses; the worst hold at FF inside the block is +7.37 ps
-  (see `Hold at the ports`_).
-- The project's own checks pass on run 18: layout, the ECO's gaps, the
+  sensor path misses; the worst hold at FF inside the block is +6.96 ps
+  (see `Hold at the ports`_). Release 1.2 mends the output unit's reading
+  of a new stripe's height; releases 1.1 and 1.0.1 carry that fault.
+- The project's own checks pass on run 19: layout, the ECO's gaps, the
   sensor's pin drop and interface timing, scan shift through all 16
   chains, the four-state simulation of the final netlist, in which no
   control output is unknown after reset, the bump map, the views and the
   spare cells.
-- ``handoff/`` holds release 1.1's views: an early and a late model per
-  corner and both modes' SDCs. Release 1.0.1's views, one timing model per
-  corner, are those of commit 978ffd5 (run 15, run 14's layout).
+- ``handoff/`` holds release 1.2's views: an early and a late model per
+  corner and both modes' SDCs. Its LEF differs from release 1.1's in 28
+  scan pin places only. Release 1.1's views are those of commit 604f80b,
+  and release 1.0.1's, one timing model per corner, those of commit
+  978ffd5 (run 15, run 14's layout).
 - The spare-cell groups (``spare_`` prefix, 80 groups on a 30 um grid,
   each with four INVx1, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1,
   an XOR2x1, a BUFx2 and two SDFHx1 off the chains, all LVT; the block

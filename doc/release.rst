@@ -2,6 +2,120 @@
 Releases
 ========
 
+Release 1.2
+===========
+
+Release 1.2 is commit bd6914e and run 19 (``runs/19-release.rst``): the RTL
+of commit a6d246a with the pins, outline and flow of release 1.1.
+
+The change
+----------
+
+The output unit loads ``H - 1`` into a register one cycle after the input
+unit sets the stripe's height, but qualified it with ``height_known`` as
+it came from the input unit, which rises in the cycle of the new height.
+The input unit clears ``height_known`` at ``in_sof`` and keeps the previous
+stripe's height until ``in_eof``, so in the first cycle after a stripe's
+``in_eof`` the output unit took the previous stripe's last row for this
+stripe's last row. If its fetch stood on that row then, it fetched one
+band-delay word before the rows below it were written, and wrote 4 to 8
+wrong pixels on that row; ``out_eof`` could also rise in mid-stripe. It
+needs a stripe about ten rows taller than the one before it, in any mode
+(block specification, Pixel input, which lets each stripe set its own
+height). Commit a6d246a registers ``height_known`` beside ``H - 1`` and
+uses that copy in both places. The other units were read for the same
+pattern: the band unit and the level-1 moments register the flag with
+the height, and the level-0 average uses the height as it comes.
+
+The bench run ``heights`` (``+test=heights +seed=11``) sends a 64 x 20
+stripe and then 64-pixel stripes of 28 to 33 rows, each straight after a
+20-row stripe, in bypass at full rate, and compares every pixel with the
+input (``doc/verification.rst``). On the output unit of release 1.1 it
+fails with four wrong pixels, row 19, columns 0 to 3 of the 30-row stripe;
+on commit a6d246a it passes.
+
+Verdict
+-------
+
+``make signoff SIGNOFF_ARGS="-j 10 --release"`` ran once, in the build
+folder of run 19 at commit bd6914e, at ``DNR_THREADS=8`` (detailed routing
+and the ECO at 12), so that make rebuilt nothing. It ended in **SIGNOFF
+PASS** in both modes: 31 checks passed, frozen, antenna and levels had
+nothing to judge, and the pending list was empty. The rebuilt check found
+the committed views equal to those written again (9 of 9), the faults
+check failed all 16 faults, and the record check found the figures within
+its bounds of ``runs/signoff.csv`` (19 of 19), which holds run 18's layout
+figures and the bench figures of the workload's 8K rate. Every own check
+passed: layout, gaps, sensor pin drop, sensor timing, scan shift through
+all 16 chains, four-state reset, bump map, views and spares. The command
+took 5,989 s with nothing to rebuild.
+
+==================  ============================================================
+Figure              Run 19
+==================  ============================================================
+Setup at SS         +8.58 ps (func), +287.7 ps (shift)
+Hold at FF          +6.96 ps in both modes (goal at least +6 ps); +10.28 ps at SS
+Bench               16 of 16 on RTL, ``heights`` among them; gate level 24 of 24
+Routing             0 violations, 0 opens of 137,935 nets, 0 shorts
+DRC                 no judged marker in 170 of 850 windows
+Static IR           VDD 1.70%, VSS 1.21%; sensor pins 0.159% and 0.310%
+Power               181.7 mW on the workload at TT
+Cells               137,138 without taps, fill and decap: 8,077 hold buffers,
+                    1,280 spare-group cells; 85,513 decap cells, 376.6 pF
+Timing models       388 arcs a model; at most +0.002 ps kinder and +0.002 ps
+                    more pessimistic than flat timing (check-views)
+==================  ============================================================
+
+Hand-off
+--------
+
+The text views are committed in ``handoff/`` at commit bd6914e, each under
+a line that names its generator. The layout, netlist and parasitics are
+build outputs of ``make signoff``; their sizes and checksums are those of
+run 19.
+
+======================  ==============================  ============  ================================================================
+View                    Where                           Bytes         sha256
+======================  ==============================  ============  ================================================================
+dnr.lef                 ``handoff/``                    33,970        54835eab0732873a615a169ce858c017a0e11a97c267266c85cde86c7152cd7e
+dnr_slow_early.lib      ``handoff/``                    134,323       c43ff32eb9f8eab3cf6943b7487a9a06a02c7bce176b35ce6c5387f79154fe72
+dnr_slow_late.lib       ``handoff/``                    134,327       c55e365d38ca481ea100f9709eeff3817c65212b435773bcbc5350c4348a45c2
+dnr_typical_early.lib   ``handoff/``                    134,216       8d6f3c7294fd42f42428a62ae7f4b3422307cf3a87075f5db3755eef9e4eed54
+dnr_typical_late.lib    ``handoff/``                    134,215       c2931e4d8d771d6b954372c1804e5c21616e1e6bad491efa3fecdc2957af7c54
+dnr_fast_early.lib      ``handoff/``                    134,089       3865a4b35f5edad5a19c82d7a43189c5fe1c0e5244bccf311a03192325d81881
+dnr_fast_late.lib       ``handoff/``                    134,088       c2851087329e3dc692af0dc69afb9b3dc229fbc47214dd91bc04901fd42a1a7c
+dnr_func.sdc            ``handoff/``                    99,120        4a2631616d47cfb5244328056355cf6c71f11a6bfec6104f20d410d68a7ed803
+dnr_shift.sdc           ``handoff/``                    104,040       befbd7e2ac6fa8c9ea393c4afbb5854d4542b3ee41703c1e4cd191069477b23e
+final.gds               ``build/dnr/``                  195,206,206   28d995e309a666bc9c195ba1b1bf0ef819eb7b57d2a123fccad3b78efb51d0d6
+dnr.v                   ``build/dnr/views/``            17,640,381    d0610059cf7e0985b21f2b7f5a8210dcb057f819813e0570973746a48553ef36
+dnr.spef                ``build/dnr/views/``            210,752,432   81e17a2fa4500aa5603b020b04f72be5656aae3b3b765645dea0c098fb19c319
+======================  ==============================  ============  ================================================================
+
+The LEF's outline and every pin but 28 are release 1.1's. Fourteen
+``scan_in`` and fourteen ``scan_out`` pins moved along the south edge, by
+0.1 to 20.0 um, because each pair sits at its chain's ends and the chains
+were stitched again on the new placement; the scan pins span x 21.22 to
+316.32 um. ``doc/integration.rst`` gives the ports and the models'
+margins.
+
+Open
+----
+
+No check failed and none is waived. Left as they are:
+
+- The stages to GDS took 16,806 s (run 19) against the 3 h budget.
+- Detailed routing peaked at 43.56 GiB resident (run 19), 0.44 GiB under
+  the 44 GiB budget.
+- The layout was built once; a second build from an empty folder was not
+  run, so the checksums name run 19's files only.
+- Sign-off's deck runs on part of the die's windows, and the SRAMs and
+  the sensor are black boxes in it.
+- The SRAM paths at SS and FF, and the power, are estimates: the kit gives
+  the SRAMs a typical timing view only, the activity comes from a
+  simulation without cell delays, and the kit has no Liberty for decap.
+- Releases 1.1 and 1.0.1 carry the output unit's fault; a system that
+  keeps the stripe height from stripe to stripe does not meet it.
+
 Release 1.1
 ===========
 

@@ -39,6 +39,8 @@ Run   Commit    Stage reached        WNS       TNS        Hold    Overflow  DRC 
                 record run
 18    fb6ce0b   routed, ECO, GDS,    +10.5     0          +7.4    0         0          20,786  136,829
                 release sign-off
+19    bd6914e   routed, ECO, GDS,    +8.6      0          +7.0    0         0          20,809  137,138
+                release sign-off
 ====  ========  ===================  ========  =========  ======  ========  =========  ======  =========
 
 Run 03's area is the placed design area (46,950 um2) less the macros. Runs 04,
@@ -81,17 +83,26 @@ that touched VSS and resize the ``scan_out[15]`` buffer for slew; its
 figures come from its record run (setup at SS, hold at FF, both modes,
 cell area), its DRC count is that run's routing and drc checks, and its
 cells are the final stage's count without taps, fill and decap.
+Run 19 is release 1.2: the RTL of commit a6d246a through the flow of
+release 1.1, built from an empty build folder by one ``make gds views``
+at commit 62ff2f9, with its views committed in bd6914e; its figures come
+from its release sign-off (setup at SS, hold at FF, both modes, cell
+area), its DRC count is that run's routing and drc checks, and its cells
+are the final stage's count without taps, fill and decap.
 Records: 01-lane-count.rst, 02-coarse-start.rst, 03-default-mapping.rst,
 04-delay-mapping.rst, 05-pipelined.rst, 06-slvt-repair.rst, 07-first-full-pass.rst, 08-frozen-rtl.rst, 09-kept-names.rst,
 10-routed.rst, 11-closure.rst, 12-release.rst, 13-release.rst,
 14-release.rst, 15-release.rst, 16-layout.rst, 17-release.rst,
-18-release.rst.
+18-release.rst, 19-release.rst.
 
 ``runs/signoff.csv`` holds the main figures of run 18, as written by
 ``signoff run signoff/dnr.toml --record`` on run 18's build folder, which
-passed (``18-release.rst``). Before it the file held run 17's figures,
-and before those run 14's, against which run 15's release sign-off passed
-its record check (17 of 17). ``runs/final.png`` is the final layout as
-``flow/picture.py`` draws it from the final DEF (``make final``); run 18's
-picture is byte for byte run 17's. ``runs/place.png`` is the placement of
+passed (``18-release.rst``), with the bench's figures renewed by ``signoff
+run signoff/dnr.toml --only bench --record`` at commit 895f456's bench
+(the workload's row period, 8K stripe and rate). Run 19's release
+sign-off passed its record check against that file. Before it the file
+held run 17's figures, and before those run 14's, against which run 15's
+release sign-off passed its record check (17 of 17). ``runs/final.png`` is the final layout as
+``flow/picture.py`` draws it from the final DEF (``make final``), now run
+19's; run 18's picture was byte for byte run 17's. ``runs/place.png`` is the placement of
 run 06, drawn the same way.

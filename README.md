@@ -7,56 +7,56 @@ up to 512 pixels. It takes one pixel per cycle from the stripe-fetch DMA and
 returns YCbCr 4:2:2 to the tone mapper. The block is built flat in ASAP7 at
 1.188 GHz with 21 SRAM macros and a black-box thermal and voltage sensor.
 
-![Routed layout, run 18](runs/final.png)
+![Routed layout, run 19](runs/final.png)
 
-The block is **signed off**: release 1.1 (`doc/release.rst`) is commit
-604f80b and run 18 (`runs/18-release.rst`), whose release sign-off (`make
+The block is **signed off**: release 1.2 (`doc/release.rst`) is commit
+bd6914e and run 19 (`runs/19-release.rst`), whose release sign-off (`make
 signoff SIGNOFF_ARGS="-j 10 --release"`) ended in SIGNOFF PASS in both
-modes with every own check passing and the pending list empty. Release 1.1
-keeps the RTL of commit 540eb54, the pins and the outline of release 1.0,
-and adds a hold margin for a flat chip timing, early and late timing models
-that carry the derates, spare-cell groups and decap. Its layout is run 17's
-through detailed routing, which began from an empty build folder, taken on
-by the ECO of commit fb6ce0b. Release 1.0.1 (commit 978ffd5, run 15) stays
-as it was; its layout is run 14's. The RTL was frozen at commit 0872902.
-One change followed it, in commit 540eb54, because sign-off's rtl check
-asked for it (`doc/plan.rst`, Outline).
+modes with every own check passing and the pending list empty. Release 1.2
+mends the output unit, which read a new stripe's height against the last
+row of the stripe before it (commit a6d246a; block specification, Pixel
+input), and keeps the pins, the outline and the flow of release 1.1. Its
+layout was built from an empty build folder in one command. Releases 1.1
+(commit 604f80b, run 18) and 1.0.1 (commit 978ffd5, run 15) stay as they
+were; both carry that fault. The RTL was frozen at commit 0872902; the
+changes after it are commit 540eb54, which sign-off's rtl check asked for
+(`doc/plan.rst`, Outline), and commit a6d246a.
 
 ## Targets and results
 
 Figures name the run (records in `runs/`) and the commit they came from.
-Run 18's figures come from its release sign-off (`make signoff
-SIGNOFF_ARGS="-j 10 --release"` at commit 604f80b), equal to those of its
-record run, and from the final stage and the own checks of the same run.
-Release 1.0's figures (run 14) are in `runs/14-release.rst`.
+Run 19's figures come from its release sign-off (`make signoff
+SIGNOFF_ARGS="-j 10 --release"` at commit bd6914e) and from the final stage
+and the own checks of the same command. Release 1.1's figures (run 18) are
+in `runs/18-release.rst`, release 1.0's (run 14) in `runs/14-release.rst`.
 
 | Target | Required | Result | Source |
 |---|---|---|---|
-| Pixel clock | 841.7 ps at SS, 5% OCV, 25 ps uncertainty | SS setup worst +10.54 ps (func), +259.9 ps (shift), with the SRAM read paths timed from the kit's typical view and its 10% derate | run 18, sign-off |
-| Hold | at SS and FF, 10 ps uncertainty; release 1.1's goal at least +6 ps at FF | FF hold worst +7.37 ps in both modes (`u_band.tap_below[0]`); +20.2 ps at SS (run 14: +0.61 ps at FF) | run 18, sign-off slack and goals |
+| Pixel clock | 841.7 ps at SS, 5% OCV, 25 ps uncertainty | SS setup worst +8.58 ps (func), +287.7 ps (shift), with the SRAM read paths timed from the kit's typical view and its 10% derate | run 19, sign-off |
+| Hold | at SS and FF, 10 ps uncertainty; goal at least +6 ps at FF | FF hold worst +6.96 ps in both modes (`u_coarse.u_average.column_centre[29]`); +10.28 ps at SS (run 18: +7.37 ps at FF) | run 19, sign-off slack and goals |
 | Throughput | at least 1,060 Mpixel/s on a whole 8K stripe | 1,090.6 Mpixel/s with two lanes (steady row period 556.5 cycles) | bench run workload on RTL at commit a6d246a |
-| Bench | every run passes | 15 of 15 runs on RTL; 22 of 22 gate-level items on both netlists | run 18, sign-off bench and gatesim |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | run 18, sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 17 of 20 (85%) | run 18, sign-off mutants |
-| Cells | about 50,000 planned | 125,690 synthesized; 136,829 routed without taps, fill and decap (7,690 hold buffers with the ECO's 3 delay cells, 2,094 clock buffers, 1,280 spare-group cells); 10,905 taps, 85,754 decap cells; planned size corrected | run 18, sign-off and final stage |
-| Outline | 1.4:1 at 52% starting utilization | die 337.23 x 241.92 um (81,582.7 um2), core 79,099.4 um2, 51.94% at the start, 56.71% final | run 18, sign-off and `check-layout` |
-| Hold buffers | counted | 7,690, 2,281 more than release 1.0's 5,409 | run 18, final stage |
-| Spare cells | about 1% of the cells on a 30 um grid | 80 groups: 1,120 LVT cells and 160 tie cells, flops clocked by the tree and off the chains | run 18, `check-spares` |
-| Decap | inserted before detailed routing, 5% of every 20 um square free | 85,754 cells, 22,761 um2, 377.8 pF at TT; the kit has no Liberty for decap, so sign-off's power leaves out their leakage | run 18, final stage and `check-gaps` |
-| Timing models | an early and a late model per corner, at most 1 ps kinder and 10 ps more pessimistic than flat timing with the derates | 388 arcs a model at SS, TT and FF; worst kindness +0.002 ps, worst pessimism +0.002 ps | run 18, `check-views` |
-| Sensor | centre at 38% / 58%, 6 um keep-out, no M1 to M5 over it | placed as required; no instance within 6 um, no signal net on M1 to M5 over it | run 18, `check-layout` |
-| SLVT share | at most 25% of cells | 958 of 146,454 (0.65%) | run 18, `check-layout` |
-| Layers | signals on M1 to M7 | none above M7 | run 18, sign-off routing |
-| Routing | no DRC marker | 0 violations, 0 opens, 0 shorts | run 18, sign-off routing |
-| DRC | the kit's deck clean | no judged marker in 170 of 850 windows | run 18, sign-off drc |
-| Static IR | 2.5% per rail, 1% at the sensor's pins | VDD 1.71% (11.96 mV), VSS 1.08% (7.55 mV); sensor pins 0.159% VDD, 0.302% VSS. These are estimates, because the SRAM load rests on the kit's typical-only views (one fixed energy a cycle) and the specification's stated SRAM power | run 18, sign-off ir and `check-sensor-ir` |
-| Sensor interface | positive slack at every corner | worst 1.312 ns (reading setup at SS); hold at least 4.71 ns | run 18, `check-sensor-timing` |
-| Clocks | pix_clk port skew at most 42.1 ps, clock-pin slew at most 60 ps | 38.4 ps at SS, 27.0 ps at TT; clock-pin slew 33.8 ps at TT | run 18, sign-off clocks |
-| Power | reported | 181.8 mW on the workload at TT (91.3 mW in the macros), an estimate for the same reason as the static IR | run 18, sign-off power |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` in both modes: 31 passed (faults 16 of 16, rebuilt 9 of 9, record 17 of 17); frozen, antenna and levels not applicable; every own check passed | run 18, release sign-off |
-| Detailed-route memory | under 44 GB resident | router peak 44,975 MB by its own figure, 43.48 GiB resident sampled every 30 s | run 17's detailed routing, kept in run 18 |
-| Running time to GDS | under 3 h at the pinned thread counts | 13,454 s: missed (global routing 3,734 s, detailed routing 3,703 s, ECO with its fix pass 2,922 s) | runs 17 and 18 |
-| Sign-off time | reported | record run 2,043 s; `make signoff SIGNOFF_ARGS="-j 10 --release"` 3,340 s with nothing to rebuild (views repeat, release sign-off, own checks) | run 18 |
+| Bench | every run passes | 16 of 16 items on RTL, the `heights` run among them; 24 of 24 gate-level items on both netlists | run 19, sign-off bench and gatesim |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.5% branches | run 19, sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%), 17 of 20 (85%) | run 19, sign-off mutants |
+| Cells | about 50,000 planned | 125,955 synthesized; 137,138 routed without taps, fill and decap (8,077 hold buffers with the ECO's 2 delay cells, 2,114 clock buffers, 1,280 spare-group cells); 10,905 taps, 85,513 decap cells; planned size corrected | run 19, sign-off and final stage |
+| Outline | 1.4:1 at 52% starting utilization | die 337.23 x 241.92 um (81,582.7 um2), core 79,099.4 um2, 51.96% at the start, 56.74% final | run 19, sign-off and `check-layout` |
+| Hold buffers | counted | 8,077, 387 more than release 1.1's 7,690 | run 19, final stage |
+| Spare cells | about 1% of the cells on a 30 um grid | 80 groups: 1,120 LVT cells and 160 tie cells, flops clocked by the tree and off the chains | run 19, `check-spares` |
+| Decap | inserted before detailed routing, 5% of every 20 um square free | 85,513 cells, 22,687.7 um2, 376.6 pF at TT; lowest square 7.64% free; the kit has no Liberty for decap, so sign-off's power leaves out their leakage | run 19, decap stage and `check-gaps` |
+| Timing models | an early and a late model per corner, at most 1 ps kinder and 10 ps more pessimistic than flat timing with the derates | 388 arcs a model at SS, TT and FF; worst kindness +0.002 ps, worst pessimism +0.002 ps | run 19, `check-views` |
+| Sensor | centre at 38% / 58%, 6 um keep-out, no M1 to M5 over it | placed as required; no instance within 6 um, no signal net on M1 to M5 over it | run 19, `check-layout` |
+| SLVT share | at most 25% of cells | 926 of 146,763 (0.63%) | run 19, `check-layout` |
+| Layers | signals on M1 to M7 | none above M7 | run 19, sign-off routing |
+| Routing | no DRC marker | 0 violations, 0 opens of 137,935 signal nets, 0 shorts | run 19, sign-off routing |
+| DRC | the kit's deck clean | no judged marker in 170 of 850 windows | run 19, sign-off drc |
+| Static IR | 2.5% per rail, 1% at the sensor's pins | VDD 1.70% (11.9 mV), VSS 1.21% (8.46 mV); sensor pins 0.159% VDD, 0.310% VSS. These are estimates, because the SRAM load rests on the kit's typical-only views (one fixed energy a cycle) and the specification's stated SRAM power | run 19, sign-off ir and `check-sensor-ir` |
+| Sensor interface | positive slack at every corner | worst 1.297 ns (reading setup at SS); hold at least 4.699 ns | run 19, `check-sensor-timing` |
+| Clocks | pix_clk port skew at most 42.1 ps, clock-pin slew at most 60 ps | 21.7 ps at SS, 19.3 ps at TT; clock-pin slew 38.7 ps at TT | run 19, sign-off clocks |
+| Power | reported | 181.7 mW on the workload at TT, an estimate for the same reason as the static IR | run 19, sign-off power |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` in both modes: 31 passed (faults 16 of 16, rebuilt 9 of 9, record 19 of 19); frozen, antenna and levels not applicable; every own check passed | run 19, release sign-off |
+| Detailed-route memory | under 44 GB resident | router peak 45,121 MB by its own figure, 43.56 GiB resident sampled every 30 s | run 19's detailed routing |
+| Running time to GDS | under 3 h at the pinned thread counts | 16,806 s from an empty build folder: missed (global routing 3,941 s, detailed routing 5,029 s, ECO with its fix pass 4,254 s) | run 19 |
+| Sign-off time | reported | `make signoff SIGNOFF_ARGS="-j 10 --release"` 5,989 s with nothing to rebuild (views repeat, release sign-off, own checks) | run 19 |
 
 ## Status
 
@@ -74,6 +74,13 @@ stream.
 `make signoff` builds the design and the hand-off views, runs the whole
 sign-off and the project's own checks. `make views-repeat` (in `make test`)
 writes every view twice and holds them equal byte for byte.
+
+Release 1.2 (run 19) is the RTL of commit a6d246a, whose output unit
+no longer reads a new stripe's height against the previous stripe's last
+row; the bench run `heights`, which fails on the output unit of release
+1.1, passes on it (`doc/release.rst`, Release 1.2). Its layout was built
+from an empty build folder by one `make gds views`, and released
+(`runs/19-release.rst`).
 
 Release 1.1 closes the hand-off review of release 1.0 on the same RTL,
 pins and outline. Run 16 was the first layout of its flow
@@ -95,45 +102,46 @@ run:
 
 Open, and left as they are:
 
-- the stages to GDS took 13,454 s (runs 17 and 18) against the 3 h budget:
-  global routing 3,734 s, detailed routing 3,703 s, the ECO with its fix
-  pass 2,922 s. A timed replay of global routing on run 18's tree database
+- the stages to GDS took 16,806 s in run 19, from an empty build folder,
+  against the 3 h budget: global routing 3,941 s, detailed routing
+  5,029 s, the ECO with its fix pass 4,254 s; run 17's detailed routing
+  took 3,703 s with the same settings, and the cause of the difference was
+  not traced. A timed replay of global routing on run 18's tree database
   (8 threads) spent 1,900 s of its 2,547 s in the repair of both modes,
   which added 302 setup buffers and 4 hold buffers (`runs/18-release.rst`,
-  Not checked, and left); the fix pass's window checks (527 s and 579 s in
-  run 18) and detailed routing are the other large parts;
-- release 1.1's layout is run 17's through detailed routing, from an empty
-  build folder at commits 2846ccb and a12e4fd, and run 18's ECO onwards at
-  commit fb6ce0b; one build of commit 604f80b from an empty folder was not
-  run. Runs 16 and 17 gave one routed layout from the same inputs (equal
-  DEF and extraction), though their database files differ by a few bytes
-  that were not traced, and run 12's tree stage once mirrored one cell
-  otherwise, for a cause not found;
-- detailed routing's memory with decap: the router peaked at 44,975 MB by
-  its own figure and 43.48 GiB resident sampled (run 17), 0.5 GiB under the
-  44 GiB budget; the cause of the router's growth from 3.4 GB to about
-  40 GB in its first iteration was not found;
-- the `scan_out[15]` output buffer still sits at the north edge, 234 um
-  from its port at the south edge; the ECO's resize repairs its slew
-  (run 18), but the placement that put it there was not changed, and
-  other output buffers are placed the same way;
-- after the release, the ECO's slew report was changed to list a pin as
-  left when even the largest equivalent cell stays over its limit
-  (commit efb3520); a replay of that part on run 17's routed
-  database gave run 18's choice (BUFx3, 233.7 ps) and, against a 10 ps
-  limit as the bad input, listed the pin as left. No layout was built
-  with it;
+  Not checked, and left); the fix pass's window checks (747 s and 964 s in
+  run 19) are the other large part;
+- release 1.2's layout was built once from an empty build folder; no
+  second build of it was run. Its global routing gave the same slack and
+  counts as an earlier start of the same build that was cut off in
+  detailed routing. Runs 16 and 17 gave one routed layout from the same
+  inputs (equal DEF and extraction), though their database files differ
+  by a few bytes that were not traced, and run 12's tree stage once
+  mirrored one cell otherwise, for a cause not found;
+- detailed routing's memory with decap: the router peaked at 45,121 MB by
+  its own figure and 43.56 GiB resident sampled every 30 s (run 19),
+  0.44 GiB under the 44 GiB budget; the cause of the router's growth in
+  its first iteration was not found;
+- the `scan_out[15]` output buffer still sits at the north edge, 237.9 um
+  from its port at the south edge (run 19), where placement put it, and
+  other output buffers are placed the same way; in run 19 its slew was
+  under the limit by the ECO's extraction, so nothing was resized (run 18
+  needed a BUFx3);
+- the ECO's slew report of commit efb3520, which lists a pin as left when
+  even the largest equivalent cell stays over its limit, ran in run 19
+  with no pin over its limit; the branch that lists a pin as left ran
+  only in a replay on run 17's routed database against a 10 ps limit;
 - the ECO's scan for contact with the power grid finds overlapping or
   touching shapes only, and shorts between two signal nets outside the
   nets that the ECO routes are not looked for in the flow; sign-off's
   routing check judges both;
 - while the ECO routes, the nets that it holds are drawn without their
   router patches; the fix pass's checks, which read them, repaired two M2
-  shorts in run 18;
+  shorts in run 18 and five M2 markers in run 19;
 - the ECO's repair still judges a net that it rebuilds with unchanged pins
   from its global route; the ECO judges the endpoints behind such nets by
   their extraction and puts a delay cell in front of them (run 18: 3
-  cells), and its branch that takes such a cell back on a setup miss has
+  cells, run 19: 2), and its branch that takes such a cell back on a setup miss has
   never run;
 - the confirmation of the fix pass's markers was run by hand on copies of
   run 14's ECO database, with a wire cut as the bad input; no `[[fault]]`
