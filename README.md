@@ -92,10 +92,10 @@ run:
 
 | Item | State | Where |
 |---|---|---|
-| Hold margin | sign-off goal `hold_slack_ns` at least 0.006; global routing repairs hold to 12 ps, the ECO to 8.5 ps, with delay cells in front of endpoints whose paths its repair left, and a second pass while hold after extraction is under 6 ps. Run 18: routed hold +0.74 ps with 80 endpoints under 8.5 ps (run 14: -6.54 ps, 439); one ECO pass, 75 hold buffers and 3 delay cells, +7.366 ps at FF in both modes by sign-off | `doc/plan.rst`, Hold margin |
+| Hold margin | sign-off goal `hold_slack_ns` at least 0.006; global routing repairs hold to 12 ps, the ECO to 8.5 ps, with delay cells in front of endpoints whose paths its repair left, and a second pass while hold after extraction is under 6 ps. Run 19: routed hold +3.38 ps with 81 endpoints under 8.5 ps; one ECO pass, 47 hold buffers and 2 delay cells, +6.963 ps at FF in both modes by sign-off (run 18: +0.74 ps routed, +7.366 ps signed off) | `doc/plan.rst`, Hold margin |
 | Timing models | an early and a late model per corner with the derates; check-views fails an arc more than 1 ps kind or 10 ps pessimistic, and prints each model's worst | `doc/integration.rst`, Timing models |
 | Spare cells | 80 groups of 14 LVT cells and 2 ties on a 30 um grid, made after global placement, flops clocked by the tree and off the chains; `check-spares` | `doc/plan.rst`, Spare cells |
-| Decap | DECAPx10, x6 and x4 after global routing, 7% of every 20 um square kept for the ECO; `check-gaps`. 85,754 cells, 22,761 um2, 377.8 pF at TT | `doc/plan.rst`, Decap |
+| Decap | DECAPx10, x6 and x4 after global routing, 7% of every 20 um square kept for the ECO; `check-gaps`. Run 19: 85,513 cells, 22,687.7 um2, 376.6 pF at TT | `doc/plan.rst`, Decap |
 | Routing repairs | the ECO routes again every net whose wires, vias or router patches touch the power grid (run 18: `net12651`, the short of run 17), resizes the driver of every net over its slew limit by extraction (run 18: the `scan_out[15]` BUFx2 became a BUFx3, 352.8 to 233.7 ps at SS), and stops the flow if a net still touches the grid | `doc/plan.rst`, Routing |
 | Keep-out check | `check-layout`'s keep-out test read only the fill cells from commit c55e9ef until fb6ce0b, because the cell counts reused the name of its instance list; fixed, and the `cell_in_keepout` fault now fails it | `runs/18-release.rst`, The faults |
 | ECO markers | the four markers on `_013150_` were false markers at the edge of a tile of the router's check; the fix pass checks each new marker again over its own box | `runs/14-release.rst`, The markers on `_013150_` |
