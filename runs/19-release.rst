@@ -17,7 +17,8 @@ The run
 62ff2f9, and ``make gds views`` ran once at ``DNR_THREADS=8`` (detailed
 routing and the ECO at 12). The commits after a6d246a up to 62ff2f9 change
 the documents, the bench and its cases, which no stage of the flow reads.
-A CI run (four threads) ran beside the stages to global placement. Nothing
+A CI run (four threads) ran beside the stages from synthesis to the start
+of the clock tree (03:22 to 04:09). Nothing
 ran beside detailed routing.
 
 ==================  ==========================================================  ========  ========
@@ -48,7 +49,8 @@ gds                 KLayout stream                                              
 The stages to GDS took 16,806 s against the 3 h budget (10,800 s); the CI
 run beside the stages to global placement slowed those, and detailed
 routing took 1,326 s longer than run 17's with the same settings, for a
-cause not traced. The views took 289 s more.
+cause not traced. The views' two SDC sessions took 152 s and 137 s; the
+Liberty sessions were not timed.
 
 The ECO
 =======
