@@ -160,8 +160,8 @@ at any time and in any order. Both together return the block to its
 power-up state.
 
 ==============  ==================================  =====================================
-Reset           Minimum low time                    Ports from the second rising edge
-                                                    after the pin falls until release
+Reset           Minimum low time                    Ports after the second rising edge
+                                                    after the pin falls, until release
 ==============  ==================================  =====================================
 pix_rst_n       40 pix_clk cycles (33.7 ns)         ``in_ready`` and ``out_valid`` low,
                                                     output flags low, no transfer

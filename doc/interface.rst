@@ -164,7 +164,7 @@ Resets
 Each reset is asserted and released through a two-flop synchronizer. The
 domain's synchronized reset asserts at the second rising edge of its clock
 after the pin falls, and releases at the second rising edge after the pin
-rises. From that first edge on, the domain's outputs (``in_ready`` and
+rises. After that first edge, the domain's outputs (``in_ready`` and
 ``out_valid`` for the pixel side, ``ring_out_valid`` for the ring) are low,
 and no transfer takes place, until the reset has been released. A ring frame
 taken at the release edge itself is dropped. A transfer at the edge where

@@ -340,7 +340,7 @@ G1 row k complete                             2k+1 (end)        same
 Coarse lanes finish coefficient row j         2j+5 to 2j+6.9    2j+5 to 2j+6.3
 Q1 row j complete (needs coefficient j+2)     2j+10.9           2j+10.3
 Output row y complete (its last pixel taken)  y+12.1 to y+12.7  y+11.5
-Band delay rows held for row y                8.1 to 8.7        7.5
+Time row y is held in the band delay          8.1 to 8.7        7.5
 ============================================  ================  ==============
 
 With two lanes the output row takes 12.1 row times at row 1 and rises to
