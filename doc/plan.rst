@@ -710,7 +710,9 @@ hold margin by extraction in either mode, with the pins of each net of its
 data path. After the repair, an endpoint whose data-path nets all kept
 their pins still has its extracted slack, whatever the repair's estimate
 says, and gets an HB1 delay cell in front of its pin (about 10 ps at FF),
-kept only if setup at that pin stays above the ECO's setup margin. A trial
+kept only if setup at that pin stays above the ECO's setup margin. Where
+the resizer refuses the cell (a dont_touch net or cell), the endpoint is
+listed as left with its slack, and the pass's extraction judges it. A trial
 of one ECO pass on run 16's routed database, at commit bda8661 with six
 threads, recorded 138 endpoints; the repair added 75 hold buffers and the
 ECO 3 delay cells, one of them in front of ``u_average.line_read``. Its
@@ -1005,7 +1007,9 @@ net with a pin over its slew limit by extraction therefore takes the
 smallest equivalent cell of its threshold voltage whose slew at every pin
 of the net, on the same extracted wire, is at most 80% of the limit (on run
 17's routed database a BUFx3, 233.7 ps, in run 18). The cell is
-placed again and its nets routed again with the rest. After the fix pass,
+placed again and its nets routed again with the rest. A driver that is
+not a kit cell (an SRAM or the sensor) is not resized, and its pin is
+listed as left with its slew for sign-off to judge. After the fix pass,
 the ECO's last step lists the pins still over their limit by its own
 extraction and stops the flow if any net touches the power grid.
 

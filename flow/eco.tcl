@@ -230,16 +230,30 @@ if {$repair || [llength $slew_rows] || [llength $contact_nets]} {
       incr slew_left
       continue
     }
+    # A driver without a kit cell (an SRAM, the sensor, or an instance that
+    # the session has no Liberty for) can't be resized, so its pin is left.
     set inst [$driver instance]
+    if {$inst eq "NULL"} {
+      puts $slew_report [format "left %s %.1f ps (at most %.1f): %s has no instance" $pin_name $slew $limit [get_full_name $driver]]
+      incr slew_left
+      continue
+    }
     set inst_name [get_full_name $inst]
     if {[dict exists $slew_done $inst_name]} {
       continue
     }
     dict set slew_done $inst_name 1
     set cell [$inst liberty_cell]
+    if {$cell eq "NULL"} {
+      puts $slew_report [format "left %s %.1f ps (at most %.1f): %s has no Liberty cell" $pin_name $slew $limit $inst_name]
+      incr slew_left
+      continue
+    }
     set cell_name [get_name $cell]
     if {![regexp {(_ASAP7_75t_[A-Z]+)$} $cell_name -> flavor]} {
-      error "eco: $inst_name is a $cell_name, outside the kit's naming"
+      puts $slew_report [format "left %s %.1f ps (at most %.1f): %s is a %s, outside the kit's cells" $pin_name $slew $limit $inst_name $cell_name]
+      incr slew_left
+      continue
     }
     set sizes [dict create]
     foreach candidate [get_lib_cells *$flavor] {
@@ -362,9 +376,16 @@ if {$repair || [llength $slew_rows] || [llength $contact_nets]} {
     read_mode constraints/dnr_$mode.sdc
     set iterm [sta::sta_to_db_pin $pin]
     lassign [$iterm getAvgXY] - x y
-    set cell [insert_buffer -buffer_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0] \
+    # The resizer refuses some pins (RSZ-3017, on a dont_touch net or cell),
+    # and the endpoint is then left.
+    set failed [catch {insert_buffer -buffer_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0] \
       -net [get_nets -of_objects $pin] -load_pins $pin \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_hold]
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_hold} cell]
+    if {$failed || $cell in {"" NULL}} {
+      puts $hold_report [format "left %s %s %.2f ps: no delay cell inserted (%s)" $mode $endpoint $slack [expr {$failed ? $cell : "no cell returned"}]]
+      incr hold_left
+      continue
+    }
     set setup [get_property $pin slack_max]
     if {$setup < $setup_margin} {
       remove_buffers $cell
