@@ -44,8 +44,8 @@ PASS** in both modes: 31 checks passed, frozen, antenna and levels had
 nothing to judge, and the pending list was empty. The rebuilt check found
 the committed views equal to those written again (9 of 9), the faults
 check failed all 16 faults, and the record check found the figures within
-its bounds of ``runs/signoff.csv`` (19 of 19), which holds run 18's layout
-figures and the bench figures of the workload's 8K rate. Every own check
+its bounds of ``runs/signoff.csv`` (19 of 19), which then held run 18's
+layout figures and the bench figures of the workload's 8K rate. Every own check
 passed: layout, gaps, sensor pin drop, sensor timing, scan shift through
 all 16 chains, four-state reset, bump map, views and spares. The command
 took 5,989 s with nothing to rebuild.
@@ -106,8 +106,10 @@ No check failed and none is waived. Left as they are:
 - The stages to GDS took 16,806 s (run 19) against the 3 h budget.
 - Detailed routing peaked at 43.56 GiB resident (run 19), 0.44 GiB under
   the 44 GiB budget.
-- The layout was built once; a second build from an empty folder was not
-  run, so the checksums name run 19's files only.
+- A second build from an empty folder (run 20) gave the same hand-off
+  views and ``dnr.v``. Its SPEF and GDS hold the time they were written,
+  so their checksums differ from those above, and they were not compared
+  otherwise.
 - Sign-off's deck runs on part of the die's windows, and the SRAMs and
   the sensor are black boxes in it.
 - The SRAM paths at SS and FF, and the power, are estimates: the kit gives

@@ -113,7 +113,8 @@ make rebuilt nothing, and took 5,989 s (``make views-repeat``, the release
 sign-off and the own checks); its routing check alone took 3,051 s.
 Before it, ``signoff run --only bench --record`` renewed the bench's
 figures in ``runs/signoff.csv`` (commit 0bff93a); the layout figures there
-stay run 18's, and no record run was made on run 19.
+stayed run 18's until run 20's record run (``20-rebuild.rst``) wrote this
+layout's figures.
 
 - Sign-off: ``SIGNOFF PASS`` in both modes, 31 passed; frozen, antenna and
   levels had nothing to judge; the pending list was empty. rebuilt 9 of 9,
@@ -147,7 +148,8 @@ stay run 18's, and no record run was made on run 19.
 Not checked, and left
 =====================
 
-- A second build of this commit from an empty folder was not run.
+- A second build from an empty folder ran later, at commit 98d20b4, as
+  run 20 (``20-rebuild.rst``), and repeated this run.
 - The stages to GDS took 16,806 s against the 3 h budget; detailed routing
   took 5,029 s against run 17's 3,703 s, for a cause not traced.
 - Detailed routing peaked at 43.56 GiB resident, 0.44 GiB under the 44 GiB

@@ -41,6 +41,8 @@ Run   Commit    Stage reached        WNS       TNS        Hold    Overflow  DRC 
                 release sign-off
 19    bd6914e   routed, ECO, GDS,    +8.6      0          +7.0    0         0          20,809  137,138
                 release sign-off
+20    98d20b4   routed, ECO, GDS,    +8.6      0          +7.0    0         0          20,809  137,138
+                record sign-off
 ====  ========  ===================  ========  =========  ======  ========  =========  ======  =========
 
 Run 03's area is the placed design area (46,950 um2) less the macros. Runs 04,
@@ -89,20 +91,22 @@ at commit 62ff2f9, with its views committed in bd6914e; its figures come
 from its release sign-off (setup at SS, hold at FF, both modes, cell
 area), its DRC count is that run's routing and drc checks, and its cells
 are the final stage's count without taps, fill and decap.
+Run 20 builds commit 98d20b4 (release 1.2's flow and RTL) again from an
+empty build folder with ``make signoff``; its figures come from its
+record sign-off in the same way, and equal run 19's.
 Records: 01-lane-count.rst, 02-coarse-start.rst, 03-default-mapping.rst,
 04-delay-mapping.rst, 05-pipelined.rst, 06-slvt-repair.rst, 07-first-full-pass.rst, 08-frozen-rtl.rst, 09-kept-names.rst,
 10-routed.rst, 11-closure.rst, 12-release.rst, 13-release.rst,
 14-release.rst, 15-release.rst, 16-layout.rst, 17-release.rst,
-18-release.rst, 19-release.rst.
+18-release.rst, 19-release.rst, 20-rebuild.rst.
 
-``runs/signoff.csv`` holds the main figures of run 18, as written by
-``signoff run signoff/dnr.toml --record`` on run 18's build folder, which
-passed (``18-release.rst``), with the bench's figures renewed by ``signoff
-run signoff/dnr.toml --only bench --record`` at commit 895f456's bench
-(the workload's row period, 8K stripe and rate). Run 19's release
-sign-off passed its record check against that file. Before it the file
-held run 17's figures, and before those run 14's, against which run 15's
-release sign-off passed its record check (17 of 17). ``runs/final.png`` is the final layout as
+``runs/signoff.csv`` holds the main figures of run 20, as written by the
+sign-off of its ``make signoff`` (``signoff run signoff/dnr.toml -j 10
+--record``), which passed (``20-rebuild.rst``). Run 19's release sign-off
+passed its record check against the file before it, which held run 18's
+figures with the bench's renewed at commit 895f456's bench. Before those
+the file held run 17's figures, and before those run 14's, against which
+run 15's release sign-off passed its record check (17 of 17). ``runs/final.png`` is the final layout as
 ``flow/picture.py`` draws it from the final DEF (``make final``), now run
-19's; run 18's picture was byte for byte run 17's. ``runs/place.png`` is the placement of
+19's, which run 20 drew again byte for byte; run 18's picture was byte for byte run 17's. ``runs/place.png`` is the placement of
 run 06, drawn the same way.

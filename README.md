@@ -55,7 +55,7 @@ in `runs/18-release.rst`, release 1.0's (run 14) in `runs/14-release.rst`.
 | Power | reported | 181.7 mW on the workload at TT, an estimate for the same reason as the static IR | run 19, sign-off power |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` in both modes: 31 passed (faults 16 of 16, rebuilt 9 of 9, record 19 of 19); frozen, antenna and levels not applicable; every own check passed | run 19, release sign-off |
 | Detailed-route memory | under 44 GB resident | router peak 45,121 MB by its own figure, 43.56 GiB resident sampled every 30 s | run 19's detailed routing |
-| Running time to GDS | under 3 h at the pinned thread counts | 16,806 s from an empty build folder: missed (global routing 3,941 s, detailed routing 5,029 s, ECO with its fix pass 4,254 s) | run 19 |
+| Running time to GDS | under 3 h at the pinned thread counts | 16,806 s from an empty build folder: missed (global routing 3,941 s, detailed routing 5,029 s, ECO with its fix pass 4,254 s); the same build took 11,572 s in run 20, also missed | runs 19 and 20 |
 | Sign-off time | reported | `make signoff SIGNOFF_ARGS="-j 10 --release"` 5,989 s with nothing to rebuild (views repeat, release sign-off, own checks) | run 19 |
 
 ## Status
@@ -111,10 +111,14 @@ Open, and left as they are:
   which added 302 setup buffers and 4 hold buffers (`runs/18-release.rst`,
   Not checked, and left); the fix pass's window checks (747 s and 964 s in
   run 19) are the other large part;
-- release 1.2's layout was built once from an empty build folder; no
-  second build of it was run. Its global routing gave the same slack and
-  counts as an earlier start of the same build that was cut off in
-  detailed routing. Runs 16 and 17 gave one routed layout from the same
+- release 1.2's layout was built a second time from an empty build
+  folder by `make signoff` at commit 98d20b4 (run 20,
+  `runs/20-rebuild.rst`), which gave run 19's slack, counts, ECO figures
+  and hand-off views again. A build of that commit on other machines
+  stopped in the ECO with STA-2204 (a tool object that was NULL); it did
+  not stop here, and the failing call was not found. The ECO now lists a
+  slew driver or a delay cell that it can't use instead of stopping
+  (commit d663a99). Runs 16 and 17 gave one routed layout from the same
   inputs (equal DEF and extraction), though their database files differ
   by a few bytes that were not traced, and run 12's tree stage once
   mirrored one cell otherwise, for a cause not found;
@@ -141,8 +145,9 @@ Open, and left as they are:
 - the ECO's repair still judges a net that it rebuilds with unchanged pins
   from its global route; the ECO judges the endpoints behind such nets by
   their extraction and puts a delay cell in front of them (run 18: 3
-  cells, run 19: 2), and its branch that takes such a cell back on a setup miss has
-  never run;
+  cells, run 19: 2), and its branch that takes such a cell back on a setup
+  miss has not run in a build, only in a changed copy of the ECO on run
+  20's routed database (`runs/20-rebuild.rst`);
 - the confirmation of the fix pass's markers was run by hand on copies of
   run 14's ECO database, with a wire cut as the bad input; no `[[fault]]`
   covers it, since the pass repairs a real marker rather than failing;
