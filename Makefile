@@ -4,13 +4,13 @@ SIGNOFF_CONFIG := signoff/dnr.toml
 
 include flow/flow.mk
 
-.PHONY: test model-test cases cases-check views-check function early floorplan-check bumps bumps-check \
+.PHONY: test model-test cases cases-check views-check eco-cells-test function early floorplan-check bumps bumps-check \
 	signoff check-layout check-gaps check-sensor-ir check-sensor-timing check-scan-shift check-xstate check-views check-spares handoff views-repeat views-compare
 
 # CI SUITE
 # The flow goes through global placement here. The full placement with
 # repair is `make place`.
-test: model-test cases-check views-check function early floorplan-check bumps-check views-repeat
+test: model-test cases-check views-check eco-cells-test function early floorplan-check bumps-check views-repeat
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
@@ -23,6 +23,12 @@ cases-check:
 
 views-check:
 	$(PYTHON) signoff/checks/sensor_views.py
+
+# The ECO's procedures for path nets, slew drivers and delay cells, on a
+# small design with every case that they must read or list as left.
+eco-cells-test:
+	@mkdir -p $(DNR_BUILD)/logs
+	openroad -no_init -no_splash -threads 1 -exit -log $(DNR_BUILD)/logs/eco_cells_test.log tests/eco/eco_cells.tcl
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function

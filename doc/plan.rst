@@ -707,12 +707,15 @@ cell (``runs/16-layout.rst``, Hold).
 
 The ECO therefore records, before its repair, every endpoint under its
 hold margin by extraction in either mode, with the pins of each net of its
-data path. After the repair, an endpoint whose data-path nets all kept
+data path. The nets are read at the cells' pins: a port's pin has no net of
+its own in OpenSTA, so a path that starts or ends at a port counts the
+port's net at the cell pin beside it. After the repair, an endpoint whose data-path nets all kept
 their pins still has its extracted slack, whatever the repair's estimate
 says, and gets an HB1 delay cell in front of its pin (about 10 ps at FF),
 kept only if setup at that pin stays above the ECO's setup margin. Where
-the resizer refuses the cell (a dont_touch net or cell), the endpoint is
-listed as left with its slack, and the pass's extraction judges it. A trial
+the resizer refuses the cell (a dont_touch net or cell, or a pin without a
+net), the endpoint is listed as left with its slack, and the pass's
+extraction judges it. A trial
 of one ECO pass on run 16's routed database, at commit bda8661 with six
 threads, recorded 138 endpoints; the repair added 75 hold buffers and the
 ECO 3 delay cells, one of them in front of ``u_average.line_read``. Its
@@ -1007,9 +1010,14 @@ net with a pin over its slew limit by extraction therefore takes the
 smallest equivalent cell of its threshold voltage whose slew at every pin
 of the net, on the same extracted wire, is at most 80% of the limit (on run
 17's routed database a BUFx3, 233.7 ps, in run 18). The cell is
-placed again and its nets routed again with the rest. A driver that is
-not a kit cell (an SRAM or the sensor) is not resized, and its pin is
-listed as left with its slew for sign-off to judge. After the fix pass,
+placed again and its nets routed again with the rest. For a pin at a
+port, the driver is found among the pins connected to the port. A driver
+that is not a kit cell (an SRAM, the sensor, or a cell without a Liberty
+view), and a net that a port drives, are not resized, and the pin is
+listed as left with its slew for sign-off to judge. ``make eco-cells-test``
+(in ``make test``) gives the procedures that read the paths' nets, find
+the drivers and put in the delay cells (``flow/eco_cells.tcl``) a small
+design with each of these cases. After the fix pass,
 the ECO's last step lists the pins still over their limit by its own
 extraction and stops the flow if any net touches the power grid.
 

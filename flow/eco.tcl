@@ -5,6 +5,7 @@ source flow/slvt_flops.tcl
 source flow/timing.tcl
 source flow/eco_wires.tcl
 source flow/eco_checks.tcl
+source flow/eco_cells.tcl
 
 # The first pass reads the routed database and its extraction. A second
 # pass reads the first pass's database and the extraction of its wires
@@ -216,45 +217,23 @@ if {$repair || [llength $slew_rows] || [llength $contact_nets]} {
     if {$pin eq ""} {
       error "eco: slew violator $pin_name not found"
     }
-    set net [get_nets -quiet -of_objects $pin]
-    set driver ""
-    if {$net ne ""} {
-      foreach net_pin [get_pins -quiet -of_objects $net] {
-        if {[$net_pin is_driver]} {
-          set driver $net_pin
-        }
-      }
-    }
-    if {$driver eq ""} {
-      puts $slew_report [format "left %s %.1f ps (at most %.1f): no driving cell" $pin_name $slew $limit]
+    # A driver that is not a kit cell is left (flow/eco_cells.tcl).
+    lassign [eco_slew_driver $pin] kind found
+    if {$kind eq "left"} {
+      puts $slew_report [format "left %s %.1f ps (at most %.1f): %s" $pin_name $slew $limit $found]
       incr slew_left
       continue
     }
-    # A driver without a kit cell (an SRAM, the sensor, or an instance that
-    # the session has no Liberty for) can't be resized, so its pin is left.
-    set inst [$driver instance]
-    if {$inst eq "NULL"} {
-      puts $slew_report [format "left %s %.1f ps (at most %.1f): %s has no instance" $pin_name $slew $limit [get_full_name $driver]]
-      incr slew_left
-      continue
-    }
+    set inst [$found instance]
     set inst_name [get_full_name $inst]
     if {[dict exists $slew_done $inst_name]} {
       continue
     }
     dict set slew_done $inst_name 1
     set cell [$inst liberty_cell]
-    if {$cell eq "NULL"} {
-      puts $slew_report [format "left %s %.1f ps (at most %.1f): %s has no Liberty cell" $pin_name $slew $limit $inst_name]
-      incr slew_left
-      continue
-    }
     set cell_name [get_name $cell]
-    if {![regexp {(_ASAP7_75t_[A-Z]+)$} $cell_name -> flavor]} {
-      puts $slew_report [format "left %s %.1f ps (at most %.1f): %s is a %s, outside the kit's cells" $pin_name $slew $limit $inst_name $cell_name]
-      incr slew_left
-      continue
-    }
+    regexp {(_ASAP7_75t_[A-Z]+)$} $cell_name -> flavor
+    set net [get_nets -of_objects $found]
     set sizes [dict create]
     foreach candidate [get_lib_cells *$flavor] {
       set candidate_name [get_name $candidate]
@@ -300,29 +279,12 @@ if {$repair || [llength $slew_rows] || [llength $contact_nets]} {
   # the same pins but is then judged from that estimate, which can be kinder
   # than its extraction: in run 16 (commit 5628d7c) co_flush to
   # u_average.line_read read +5.87 ps by extraction and +8.54 ps after such a
-  # try, and no pass changed it.
-  proc net_pins {name} {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    return [lsort [concat [lmap iterm [$net getITerms] {$iterm getName}] [lmap bterm [$net getBTerms] {$bterm getName}]]]
-  }
+  # try, and no pass changed it. The nets come from flow/eco_cells.tcl.
   set hold_ends {}
   foreach mode {func shift} {
     read_mode constraints/dnr_$mode.sdc
     foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack] {
-      set nets [dict create]
-      foreach pin [[$end path] pins] {
-        if {[dict exists $clock_pins [get_full_name $pin]]} {
-          break
-        }
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net ne ""} {
-          set name [get_full_name $net]
-          dict set nets $name [net_pins $name]
-        }
-      }
+      set nets [eco_path_nets [$end path] $clock_pins]
       lappend hold_ends [list $mode [get_full_name [get_property $end endpoint]] [get_property $end slack] $nets]
     }
   }
@@ -374,18 +336,14 @@ if {$repair || [llength $slew_rows] || [llength $contact_nets]} {
       continue
     }
     read_mode constraints/dnr_$mode.sdc
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [$iterm getAvgXY] - x y
-    # The resizer refuses some pins (RSZ-3017, on a dont_touch net or cell),
-    # and the endpoint is then left.
-    set failed [catch {insert_buffer -buffer_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0] \
-      -net [get_nets -of_objects $pin] -load_pins $pin \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_hold} cell]
-    if {$failed || $cell in {"" NULL}} {
-      puts $hold_report [format "left %s %s %.2f ps: no delay cell inserted (%s)" $mode $endpoint $slack [expr {$failed ? $cell : "no cell returned"}]]
+    # A pin that the resizer refuses is left (flow/eco_cells.tcl).
+    lassign [eco_delay_cell $pin] kind found
+    if {$kind eq "left"} {
+      puts $hold_report [format "left %s %s %.2f ps: %s" $mode $endpoint $slack $found]
       incr hold_left
       continue
     }
+    set cell $found
     set setup [get_property $pin slack_max]
     if {$setup < $setup_margin} {
       remove_buffers $cell

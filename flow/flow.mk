@@ -6,6 +6,12 @@ DNR_TOP ?= dnr
 DNR_THREADS ?= 8
 # Detailed routing is the longest stage and gets more threads.
 DNR_ROUTE_THREADS ?= 12
+# OpenROAD runs no more threads than the machine has processors, whatever
+# -threads asks for. Both counts are held to that number here, so that the
+# stages, their stamps and the run records name the count that runs.
+DNR_CPUS := $(shell getconf _NPROCESSORS_ONLN)
+override DNR_THREADS := $(shell echo $$(( $(DNR_THREADS) < $(DNR_CPUS) ? $(DNR_THREADS) : $(DNR_CPUS) )))
+override DNR_ROUTE_THREADS := $(shell echo $$(( $(DNR_ROUTE_THREADS) < $(DNR_CPUS) ? $(DNR_ROUTE_THREADS) : $(DNR_CPUS) )))
 # Rounds of the ECO's fix pass at most.
 ECO_FIX_ROUNDS ?= 3
 # ECO passes at most: a second repairs what the first one's wires still
@@ -102,7 +108,7 @@ CTS_INPUTS := $(DNR_BUILD)/stitch.odb flow/platform.tcl flow/timing.tcl flow/cts
 GLOBAL_ROUTE_INPUTS := $(DNR_BUILD)/cts.odb flow/platform.tcl flow/timing.tcl flow/global_route.tcl constraints/dnr_func.sdc constraints/dnr_shift.sdc $(SENSOR_LIB_FF)
 DECAP_INPUTS := $(DNR_BUILD)/global_route.odb flow/platform.tcl flow/decap.tcl flow/decap_cells.tsv
 DETAIL_ROUTE_INPUTS := $(DNR_BUILD)/decap.odb flow/platform.tcl flow/detail_route.tcl
-ECO_INPUTS := $(DNR_BUILD)/detail_route.odb flow/platform.tcl flow/slvt_flops.tcl flow/timing.tcl flow/extract.tcl flow/eco.tcl flow/eco_wires.tcl flow/eco_checks.tcl flow/power_contacts.py flow/eco_fix.tcl flow/eco_slack.tcl constraints/dnr_func.sdc constraints/dnr_shift.sdc $(SENSOR_LIB_FF)
+ECO_INPUTS := $(DNR_BUILD)/detail_route.odb flow/platform.tcl flow/slvt_flops.tcl flow/timing.tcl flow/extract.tcl flow/eco.tcl flow/eco_wires.tcl flow/eco_checks.tcl flow/eco_cells.tcl flow/power_contacts.py flow/eco_fix.tcl flow/eco_slack.tcl constraints/dnr_func.sdc constraints/dnr_shift.sdc $(SENSOR_LIB_FF)
 FINAL_INPUTS := $(DNR_BUILD)/eco.odb flow/platform.tcl flow/slvt_flops.tcl flow/final.tcl flow/picture.py constraints/dnr_func.sdc
 GDS_INPUTS := $(DNR_BUILD)/final.def flow/stream.py $(SENSOR_LEF)
 

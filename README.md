@@ -167,7 +167,9 @@ The test command, which CI runs, is:
     make test
 
 It runs the model's tests, checks that the committed bench cases match their
-generator, checks the sensor's views, runs `signoff run signoff/dnr.toml
+generator, checks the sensor's views, gives the ECO's procedures for path
+nets, slew drivers and delay cells a small design with each case that
+they must read or list as left (`make eco-cells-test`), runs `signoff run signoff/dnr.toml
 --only lock,design,bench,coverage,mutants`, takes the flow through global
 placement, runs `signoff run --early` on that database, holds it to the
 floorplan and scan targets, holds the committed bump sources to the
