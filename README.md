@@ -111,17 +111,18 @@ Open, and left as they are:
   which added 302 setup buffers and 4 hold buffers (`runs/18-release.rst`,
   Not checked, and left); the fix pass's window checks (747 s and 964 s in
   run 19) are the other large part;
-- release 1.2's layout was built a second time from an empty build
-  folder by `make signoff` at commit 98d20b4 (run 20,
-  `runs/20-rebuild.rst`), which gave run 19's slack, counts, ECO figures
-  and hand-off views again. A build of that commit on other machines
-  stopped in the ECO with STA-2204 (a tool object that was NULL); it did
-  not stop here, and the failing call was not found. The ECO now lists a
-  slew driver or a delay cell that it can't use instead of stopping
-  (commit d663a99). Runs 16 and 17 gave one routed layout from the same
-  inputs (equal DEF and extraction), though their database files differ
-  by a few bytes that were not traced, and run 12's tree stage once
-  mirrored one cell otherwise, for a cause not found;
+- a build of commit 98d20b4 on other machines stopped in the ECO with
+  STA-2204: for a hold path that starts or ends at a top-level port under
+  the ECO's hold margin, the hold-endpoint loop asked the name of the port
+  pin's net, which the tool gives as `NULL`. Commit a831bd9 passes over
+  port pins and `NULL` nets (`flow/eco_cells.tcl`, held by `make
+  eco-cells-test`). `make signoff` of the mended flow has not yet run to
+  the end: the last finished layout is run 20's, of commit 98d20b4
+  (`runs/20-rebuild.rst`);
+- runs 16 and 17 gave one routed layout from the same inputs (equal DEF
+  and extraction), though their database files differ by a few bytes that
+  were not traced, and run 12's tree stage once mirrored one cell
+  otherwise, for a cause not found;
 - detailed routing's memory with decap: the router peaked at 45,121 MB by
   its own figure and 43.56 GiB resident sampled every 30 s (run 19),
   0.44 GiB under the 44 GiB budget; the cause of the router's growth in
