@@ -1,7 +1,8 @@
 # Port paths under a hold margin, for run 21's record (runs/21-rebuild.rst).
 # Lists, in both modes at FF, every hold endpoint below the margin whose
 # path starts at an input port or ends at an output port, with the count of
-# all endpoints below it, and the worst hold slack from any input port and
+# all endpoints below it, how many of them the ECO's own query lists, and
+# the worst hold slack from any input port and
 # to any output port. These are the paths whose port pin stopped the ECO of
 # commit 98d20b4 with STA-2204.
 #
@@ -57,6 +58,18 @@ foreach mode {func shift} {
     }
   }
   puts "probe: $mode $count endpoints below $margin ps"
+  # The ECO's own query (flow/eco.tcl, HOLD ENDPOINTS BY EXTRACTION) takes
+  # at most 10,000 paths a path group.
+  set listed 0
+  set ports 0
+  foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 10000 \
+      -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+    incr listed
+    if {[is_port [get_property $end startpoint]] || [is_port [get_property $end endpoint]]} {
+      incr ports
+    }
+  }
+  puts "probe: $mode the ECO's query lists $listed endpoints below $margin ps, $ports of them on port paths"
   foreach {what option objects} [list from -from [all_inputs] to -to [all_outputs]] {
     set worst [lindex [find_timing_paths -path_delay min -scenes fast $option $objects \
       -group_path_count 1 -sort_by_slack] 0]

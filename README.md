@@ -54,8 +54,8 @@ in `runs/18-release.rst`, release 1.0's (run 14) in `runs/14-release.rst`.
 | Clocks | pix_clk port skew at most 42.1 ps, clock-pin slew at most 60 ps | 21.7 ps at SS, 19.3 ps at TT; clock-pin slew 38.7 ps at TT | run 19, sign-off clocks |
 | Power | reported | 181.7 mW on the workload at TT, an estimate for the same reason as the static IR | run 19, sign-off power |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` in both modes: 31 passed (faults 16 of 16, rebuilt 9 of 9, record 19 of 19); frozen, antenna and levels not applicable; every own check passed | run 19, release sign-off |
-| Detailed-route memory | under 44 GB resident | router peak 45,121 MB by its own figure, 43.56 GiB resident sampled every 30 s | run 19's detailed routing |
-| Running time to GDS | under 3 h at the pinned thread counts | 16,806 s from an empty build folder: missed (global routing 3,941 s, detailed routing 5,029 s, ECO with its fix pass 4,254 s); the same build took 11,572 s in run 20, also missed | runs 19 and 20 |
+| Detailed-route memory | under 44 GB resident | router peak 45,121 MB by its own figure, 43.56 GiB resident sampled every 30 s; run 21 (clean checkout of a831bd9, the same stage inputs) 45,246 MB and 44.02 GiB (sampled from 45 minutes in): missed by 0.02 GiB | runs 19 and 21, detailed routing |
+| Running time to GDS | under 3 h at the pinned thread counts | 16,806 s from an empty build folder: missed (global routing 3,941 s, detailed routing 5,029 s, ECO with its fix pass 4,254 s); the same build took 11,572 s in run 20, also missed; run 21, on a slower machine, took 5,335 s in global routing and 6,760 s in detailed routing | runs 19 to 21 |
 | Sign-off time | reported | `make signoff SIGNOFF_ARGS="-j 10 --release"` 5,989 s with nothing to rebuild (views repeat, release sign-off, own checks) | run 19 |
 
 ## Status
@@ -116,17 +116,25 @@ Open, and left as they are:
   the ECO's hold margin, the hold-endpoint loop asked the name of the port
   pin's net, which the tool gives as `NULL`. Commit a831bd9 passes over
   port pins and `NULL` nets (`flow/eco_cells.tcl`, held by `make
-  eco-cells-test`). `make signoff` of the mended flow has not yet run to
-  the end: the last finished layout is run 20's, of commit 98d20b4
-  (`runs/20-rebuild.rst`);
+  eco-cells-test`). `make signoff` of the mended flow has not run to the
+  end: run 21 (`runs/21-rebuild.rst`), from a clean checkout of a831bd9,
+  was stopped in the ECO when its session ended, after detailed routing, with every
+  figure up to there equal to run 20's. The last finished layout is run
+  20's, of commit 98d20b4 (`runs/20-rebuild.rst`). On run 21's routed
+  database with `DNR_ECO_HOLD_MARGIN=30`, the mended ECO listed 20,664
+  hold endpoints, port paths among them, and went on into its repair,
+  where the ECO of 98d20b4 had stopped on run 20's; that trial was
+  stopped in its repair, so which port-path endpoints it mends or lists
+  as left is not known;
 - runs 16 and 17 gave one routed layout from the same inputs (equal DEF
   and extraction), though their database files differ by a few bytes that
   were not traced, and run 12's tree stage once mirrored one cell
   otherwise, for a cause not found;
 - detailed routing's memory with decap: the router peaked at 45,121 MB by
   its own figure and 43.56 GiB resident sampled every 30 s (run 19),
-  0.44 GiB under the 44 GiB budget; the cause of the router's growth in
-  its first iteration was not found;
+  0.44 GiB under the 44 GiB budget, and at 45,246 MB and 44.02 GiB (run
+  21), over it; the cause of the router's growth in its first iterations
+  was not found;
 - the `scan_out[15]` output buffer still sits at the north edge, 237.9 um
   from its port at the south edge (run 19), where placement put it, and
   other output buffers are placed the same way; in run 19 its slew was
