@@ -8,9 +8,9 @@ from a clean clone with ``make signoff`` and its default settings
 10 --record"``). ``build/`` was a link to an empty folder. The machine has
 15 processors of 2.0 GHz and 48 GB, and its stages took 1.4 to 2.6 times
 as long as run 20's (global placement 1.4, global routing 1.7, detailed
-routing 2.6). The command did not run to the end: it was
-stopped when the session ended, in the ECO. So no layout of the mended
-flow has been signed off, and the last finished layout is run 20's, of
+routing 2.6). The command did not run to the end: it was stopped when
+the session ended, about 5 h 35 min after it began, in the ECO's fix
+pass. So no layout of the mended flow has been signed off, and the last finished layout is run 20's, of
 commit 98d20b4 (``20-rebuild.rst``).
 
 The stop and its mend
@@ -72,9 +72,12 @@ global route        setup +1.13 ps at SS, hold +9.31 ps at FF, 137,091 cells,   
 decap               85,513 cells, 22,687.7 um2, 376.6 pF at TT                  32 s      \-
 detailed route      0 violations after the 7th stubborn-tiles iteration,        6,760 s   2,634 s
                     router peak 45,246 MB (run 20: 44,848 MB)
-eco, first pass     routed setup +8.57 ps, hold +3.38 ps; 81 endpoints under    stopped   991 s
+eco, first pass     routed setup +8.57 ps, hold +3.38 ps; 81 endpoints under    2,178 s   991 s
                     the margin, 47 hold buffers and 2 delay cells (run 19's
-                    endpoints and slacks), 135 nets to route again
+                    endpoints and slacks), 135 nets routed again with 0
+                    opens, 1 marker (an M2 short) left to the fix pass
+eco fix pass        first check: the M2 short, 6 nets to route again (run     stopped   1,848 s
+                    20: 6); stopped while routing them
 ==================  ==========================================================  ========  ========
 
 Every figure in the table that run 20's or run 19's record gives is
@@ -136,7 +139,7 @@ threads:
   stopped with STA-2204 on run 20's database. The probe's copy of the
   query lists 20,665; the difference of one endpoint was not traced.
 - It then began the repair of hold to 30 ps on those endpoints, which had
-  not ended when the session ended, more than an hour after its start, and it
+  not ended when the session ended, 63 minutes after its start, and it
   was stopped there. So it is not shown that the ECO runs to its end at
   this margin, nor which of the 44 port-path endpoints its repair mends
   and which its delay-cell step lists as left.
@@ -145,8 +148,9 @@ Not checked, and left
 =====================
 
 - ``make signoff`` of the mended flow has not run to the end: run 21 did
-  not reach the fix pass's end, the final stage, the GDS, the views,
-  sign-off or the own checks. The last finished layout is run 20's.
+  not finish the ECO's fix pass, nor reach its extraction, the final
+  stage, the GDS, the views, sign-off or the own checks. The last
+  finished layout is run 20's.
 - The margin-30 trial was stopped in its repair, as above.
 - Detailed routing's resident size was over the 44 GiB budget by
   0.02 GiB, and it was sampled only from 45 minutes in.

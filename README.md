@@ -118,8 +118,8 @@ Open, and left as they are:
   port pins and `NULL` nets (`flow/eco_cells.tcl`, held by `make
   eco-cells-test`). `make signoff` of the mended flow has not run to the
   end: run 21 (`runs/21-rebuild.rst`), from a clean checkout of a831bd9,
-  was stopped in the ECO when its session ended, after detailed routing, with every
-  figure up to there equal to run 20's. The last finished layout is run
+  was stopped in the ECO's fix pass when its session ended; every figure
+  up to there equals run 20's. The last finished layout is run
   20's, of commit 98d20b4 (`runs/20-rebuild.rst`). On run 21's routed
   database with `DNR_ECO_HOLD_MARGIN=30`, the mended ECO listed 20,664
   hold endpoints, port paths among them, and went on into its repair,
