@@ -45,6 +45,8 @@ Run   Commit    Stage reached        WNS       TNS        Hold    Overflow  DRC 
                 record sign-off
 21    a831bd9   routed; stopped in   +8.6      0          +3.4    0         0 routing  \-      137,091
                 the ECO
+22    672ff8b   routed; stopped in   +6.1      0          +0.3    0         0 routing  \-      137,091
+                the ECO
 ====  ========  ===================  ========  =========  ======  ========  =========  ======  =========
 
 Run 03's area is the placed design area (46,950 um2) less the macros. Runs 04,
@@ -101,13 +103,18 @@ clean checkout with ``make signoff``; it was stopped in the ECO when its
 session ended. Its slack is the ECO's reading of the routed database
 (setup at SS, hold at FF, both modes), its DRC count is the detailed
 router's, and its cells are global routing's count without taps.
+Run 22 builds commit 672ff8b, whose RTL, constraints and flow are those of
+a831bd9, from a clean checkout with ``make signoff``; it was stopped in the
+ECO's fix pass. Its figures are taken as run 21's are.
 Records: 01-lane-count.rst, 02-coarse-start.rst, 03-default-mapping.rst,
 04-delay-mapping.rst, 05-pipelined.rst, 06-slvt-repair.rst, 07-first-full-pass.rst, 08-frozen-rtl.rst, 09-kept-names.rst,
 10-routed.rst, 11-closure.rst, 12-release.rst, 13-release.rst,
 14-release.rst, 15-release.rst, 16-layout.rst, 17-release.rst,
 18-release.rst, 19-release.rst, 20-rebuild.rst, 21-rebuild.rst
 (with ``21-port-paths.tcl`` and the lines it printed,
-``21-port-paths.txt``).
+``21-port-paths.txt``), 22-rebuild.rst (with the lines that
+``21-port-paths.tcl`` printed on its routed database,
+``22-port-paths.txt``).
 
 ``runs/signoff.csv`` holds the main figures of run 20, as written by the
 sign-off of its ``make signoff`` (``signoff run signoff/dnr.toml -j 10
