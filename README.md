@@ -54,7 +54,7 @@ in `runs/18-release.rst`, release 1.0's (run 14) in `runs/14-release.rst`.
 | Clocks | pix_clk port skew at most 42.1 ps, clock-pin slew at most 60 ps | 21.7 ps at SS, 19.3 ps at TT; clock-pin slew 38.7 ps at TT | run 19, sign-off clocks |
 | Power | reported | 181.7 mW on the workload at TT, an estimate for the same reason as the static IR | run 19, sign-off power |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` in both modes: 31 passed (faults 16 of 16, rebuilt 9 of 9, record 19 of 19); frozen, antenna and levels not applicable; every own check passed | run 19, release sign-off |
-| Detailed-route memory | under 44 GB resident | router peak 45,121 MB by its own figure, 43.56 GiB resident sampled every 30 s; run 22 (clean checkout with the flow of a831bd9) 45,448 MB and 44.38 GiB, the process's high-water mark: missed by 0.38 GiB | runs 19 and 22, detailed routing |
+| Detailed-route memory | under 44 GB resident | router peak 45,121 MB by its own figure, 43.56 GiB resident sampled every 30 s; run 22 (clean checkout of 672ff8b, whose flow is a831bd9's) 45,448 MB and 44.38 GiB, the process's high-water mark: missed by 0.38 GiB | runs 19 and 22, detailed routing |
 | Running time to GDS | under 3 h at the pinned thread counts | 16,806 s from an empty build folder: missed (global routing 3,941 s, detailed routing 5,029 s, ECO with its fix pass 4,254 s); the same build took 11,572 s in run 20, also missed; runs 21 and 22, on slower machines, took 5,335 s and 4,987 s in global routing and 6,760 s and 6,558 s in detailed routing | runs 19 to 22 |
 | Sign-off time | reported | `make signoff SIGNOFF_ARGS="-j 10 --release"` 5,989 s with nothing to rebuild (views repeat, release sign-off, own checks) | run 19 |
 
@@ -118,15 +118,15 @@ Open, and left as they are:
   port pins and `NULL` nets (`flow/eco_cells.tcl`, held by `make
   eco-cells-test`). `make signoff` of the mended flow has not run to the
   end: runs 21 and 22 (`runs/21-rebuild.rst`, `runs/22-rebuild.rst`),
-  each from a clean checkout with the flow of a831bd9, were stopped in
-  the ECO's fix pass. The last finished layout is run 20's, of commit
+  from clean checkouts of a831bd9 and of 672ff8b (whose RTL, constraints
+  and flow are a831bd9's), were stopped in the ECO's fix pass. The last finished layout is run 20's, of commit
   98d20b4 (`runs/20-rebuild.rst`). On a copy of run 22's routed database
   with `DNR_ECO_HOLD_MARGIN=17`, which puts three hold paths from input
   ports under the margin, the mended ECO listed 18,141 endpoints, and its
   repair changed a net on each of the three paths, so it listed none of
   them as left; that trial was stopped while it routed, so it is not shown
   that the ECO runs to its end with a port path under its margin;
-- run 22's detailed routing gave another routed database than runs 20 and
+- run 22's detailed routing (commit 672ff8b) gave another routed database than runs 20 and
   21 from the same global-routing figures: the ECO read it at setup
   +6.14 ps and hold +0.27 ps, where runs 19 to 21 read +8.57 ps and
   +3.38 ps, and found 94 endpoints under its hold margin, not 81; the
